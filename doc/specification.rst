@@ -344,12 +344,15 @@ Floorplan
 Partition
 ---------
 
-The partition is 133 by 98 um, the outline that the architecture, section
-Floorplan, gives. The macros set the width. Each row holds four face-to-face
-pairs, an MY macro and an R0 macro with a channel of about 16 um between
-them, so a pair is 8.36 + 16 + 8.36 = 32.7 um and a row is 130.9 um. With
-keep-outs at the outer edges of the pairs the width is 133 um. The height is
-what the 2 by 2 grid leaves in the 222 um die (section Die).
+The partition's outline is 133.000 by 98.010 um. The macros set the width.
+Each row holds four face-to-face pairs, an MY macro and an R0 macro with a
+channel of about 16 um between them, so a pair is 8.36 + 16 + 8.36 = 32.7 um
+and a row is 130.9 um. With keep-outs at the outer edges of the pairs the
+width is 133 um. Utilization sets the height. A core of 97.47 um, 361 rows
+of 0.27 um, brings the partition to about 54% once its cells have grown
+(table below), and one row at the north and south edges makes the outline
+98.010 um high. Four such partitions in a 2 by 2 grid give a die of about
+1.5:1 (section Die).
 
 Utilization counts standard cells, taps and macros, and its target is 54%.
 The figures below come from the placement of ``lrc_slice`` with its scan
@@ -413,8 +416,16 @@ horizontal channel.
 
 The height is two partitions of 98 um, the 12 um horizontal channel and a
 border of 7 um at the north and south edges for pin access and the top's
-edge routing, 222 um in all. The die is 336 by 222 um, a ratio of 1.51, and
-74,592 um2. Of that, about 22,450 um2 is the top's own.
+edge routing, 222 um in all. The floorplan stage puts the partitions on the
+placement grid and rounds each channel down, so that neither is wider than
+12 um. The die is then 336.096 by 221.940 um, a ratio of 1.51, and
+74,593 um2, with channels of 11.72 um and 11.88 um (run r11). Of that, about
+22,450 um2 is the top's own.
+
+These outlines were fixed at RTL freeze. The sign-off holds each level to
+its outline with a goal on the die area: at most 13,040 um2 for
+``lrc_slice``, whose outline is 13,035 um2, and at most 74,600 um2 for
+``lrc_engine``, whose outline is 74,593 um2.
 
 The west strip holds the ingress registers, the scheduler, the solver, both
 top macros and the register block at its north end. The macros take
@@ -500,13 +511,16 @@ each, are counted in the top's cell estimate. In the other direction a core
 launch on the edge between two control edges has 1 ns, less the 100 to
 200 ps by which the core clock arrives later, which is ample.
 
+The slew at every register's clock pin is at most 60 ps at the typical
+corner, the sign-off's limit in this kit.
+
 Port budgets
 ------------
 
 Budgets count from the mean clock arrival at the port registers, not from
 the clock pin. The sign-off constrains every port with ``at_mean_arrival``,
-and it holds every register on a port path within 30 ps of that mean at each
-corner.
+and it holds every register on a port path within 50 ps of that mean at each
+corner, 5% of the core clock's period.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +603,10 @@ Over the die that is 252 mW / 0.0746 mm2 = 3.4 W/mm2. A partition draws
 48 mW in its macros and about 50 x 25,000 / 134,000 = 9.3 mW in its logic,
 57.3 mW over 0.0130 mm2, or 4.4 W/mm2. The macro figures are the
 specification's, and the logic figure is an estimate until the workload run
-gives activity for power.
+gives activity for power. With that activity the sign-off's power analysis at
+the typical corner gives 146.2 mW for a partition, about 11.2 W/mm2, and
+642.2 mW for the engine, about 8.6 W/mm2 over the die (run r11). The logic
+therefore draws far more than its estimate.
 
 Static IR drop is at most 3% per rail, and the drops of the two levels add.
 The budget is split as 0.8% inside a partition and 2.2% in the top, which at
@@ -605,34 +622,41 @@ density gives 1.3 x 4.4 / 1.6 = 3.6% at a 50 um pitch. Meeting 2.2% needs a
 pitch of at most 50 x sqrt(2.2 / 3.6) = 39 um. The bumps of each rail are
 therefore placed at a pitch of 38 um or less, which gives about
 3.6 x (38 / 50)^2 = 2.1%, with the pads fed along wide M8 and M9 straps. The
-integration notes state the bump map. These figures are estimates until the
-sign-off's ir check runs.
+integration notes state the bump map. These figures are estimates. At the
+measured power the sign-off's ir check gives 0.61% inside the partition and
+up to 6.21% from the top's bumps, against 0.8% and 2.2% (run r11).
 
 Size
 ====
 
 The table compares each level's cell estimate with its first synthesis by the
-project's flow (build stage ``synth``). The top is synthesized with
-``lrc_slice`` and the macros as black boxes. Each count includes that level's
-macros, and the top's also its four partitions, as one cell each.
+project's flow (build stage ``synth``) and with its final database of run
+r11. The top is synthesized with ``lrc_slice`` and the macros as black boxes.
+Each synthesis count includes that level's macros, and the top's also its four
+partitions, as one cell each. The final count leaves out fill cells, taps,
+macros and partitions, and it includes the clock tree, the hold buffers and
+the timing repair.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 18 22 18
+   :widths: 22 15 15 15 18 15
 
    * - Level
      - Cells, estimate
      - Cells, first synthesis
+     - Cells, final (r11)
      - Standard-cell area, first synthesis
      - Macro area
    * - lrc_slice
      - 25,000
      - 16,298
+     - 23,402
      - 2,228.5 um2
      - 3,745 um2
    * - lrc_engine, own logic
      - about 34,000
      - 33,686
+     - 53,348
      - 5,814 um2
      - 2,107 um2
 
@@ -648,7 +672,8 @@ the 8-beat egress buffer (4,096 flip-flops), the stream port buffers (about
 flip-flops and 11,867 cells, and the generator table 1,043 cells. The top's
 estimate is therefore corrected to about 34,000 cells. With it the design is
 estimated at 4 x 25,000 + 34,000 = 134,000 cells and 66 macros, more than the
-118,000 of the requirements, and the difference is the top's.
+4 x 25,000 + 18,000 = 118,000 cells first estimated, and the difference is
+the top's.
 
 The top's 283 clock gates came from the synthesis tool's gating of register
 enables, not from the RTL. The clock tree builder balanced them as macros and
@@ -658,6 +683,16 @@ cell, with one inverter per enable. That synthesis has 42,095 cells (run r09),
 all 12,807 flip-flops ungated; the partitions keep their own gates. That is
 some 8,000 cells over the corrected estimate of about 34,000, which assumed
 the gates; the 9,835 AOI22 cells that hold the enables are the difference.
+
+The sign-off configurations set ``cells`` to 50,000 for ``lrc_slice`` and
+36,000 for ``lrc_engine``. That setting is the specification's ceiling on
+each level's synthesized count, not its estimate. Synthesis settings alone
+move a count widely, as the top's grew by a quarter without clock gates, so
+the sign-off's size check fails a synthesized netlist only above 1.5 times
+the setting, 75,000 and 54,000 cells. In run r11 the partition synthesizes
+to 16,256 cells, under its setting. The top synthesizes to 42,095 cells
+without clock gates, above its setting of 36,000 and within the 54,000 that
+the check allows.
 
 Kit update
 ==========

@@ -66,3 +66,8 @@ min = 64.0
 [[goal]]
 figure = "bench_rebuild_bytes_per_cycle"
 min = 64.0
+
+# outline at RTL freeze: 336.096 x 221.940 um, four partitions, 12 um channels, west and east strips
+[[goal]]
+figure = "die_area_um2"
+max = 74600.0

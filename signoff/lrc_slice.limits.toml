@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.01, 0.03]
+
+# outline at RTL freeze: 133.000 x 98.010 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13040.0
