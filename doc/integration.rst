@@ -111,10 +111,9 @@ Routed stages of the top
 
 The top's routed stages each read the previous stage's checkpoint and write
 their own folder. The stage ``engine-eco`` repairs timing on the extracted
-wires of the frozen flow. It is not the ECO for the kit update. Since run
-r11 the final stage reads the detailed route's checkpoint, and
-``engine-eco`` runs only when it is named, because its detailed route
-stopped on DRT-1231 in that run.
+wires of the frozen flow. It is not the ECO for the kit update. The final
+stage reads the repair stage's checkpoint, so ``engine-final`` runs the
+detailed route, the repair and the fill in turn.
 
 .. list-table::
    :header-rows: 1
@@ -214,16 +213,16 @@ bumps on M9.
      - the same straps over the top's own rows and over the RAMs, whose rails are on M4
    * - M6
      -
-     - straps 0.288 um wide, a pair every 4.32 um, 0.096 um apart. Over each partition they meet its M5 straps.
+     - straps 0.288 um wide, a pair every 4.32 um, 0.096 um apart. Over each partition they meet its M5 straps, and they are laid from the partition's own edge so that a VDD and VSS pair straddles its centre row.
    * - M7
      -
      - straps 0.544 um wide, a pair every 8.4 um, 3.656 um apart
    * - M8
      -
-     - straps 1.6 um wide, four pairs for each row pitch of the bumps
+     - straps 2.0 um wide, six pairs for each row pitch of the bumps, with a pair either side of each bump row
    * - M9
      -
-     - straps 1.6 um wide, one of each rail under each column of bumps, with the bump pads on them
+     - straps 2.0 um wide, five pairs for each column pitch of the bumps, with the bump pads on one strap of each rail
 
 The vias from M6 to M7 and from M8 to M9 are placed at a cut pitch of
 0.078 um and 0.114 um, which keeps the via arrays within the cut spacing of
@@ -262,7 +261,7 @@ Bump map
 --------
 
 Each bump is a pad on its rail's M9 strap, 12 um long along the strap and as
-wide as the strap. It is a pin of the top's ``VDD`` or ``VSS`` port in the
+wide as the strap (2.0 um). It is a pin of the top's ``VDD`` or ``VSS`` port in the
 database and the DEF. The bumps form columns along the M9 straps and rows
 across them, and the VDD and VSS bumps alternate along each row, half a
 column pitch apart. ``flow/engine/power.tcl`` divides the die into the

@@ -1,6 +1,7 @@
 """Layout picture from a DEF"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -8,11 +9,12 @@ import klayout.db as db
 import klayout.lay as lay
 
 # Picture layers: name, source layers, frame colour, fill colour and stipple
+# The straps and pins take their source layers from the options.
 PICTURE_LAYERS = [
     ("cells", None, 0x909090, 0xc8c8c8, 0),
     ("macros", None, 0x1f3f7f, 0x4f6fbf, 0),
-    ("straps", ["M5", "M5.PIN"], 0xe08020, 0xe08020, 0),
-    ("pins", ["M4.PIN"], 0xc00000, 0xc00000, 0),
+    ("straps", None, 0xe08020, 0xe08020, 0),
+    ("pins", None, 0xc00000, 0xc00000, 0),
     ("die", None, 0x000000, 0x000000, 1),
 ]
 
@@ -28,21 +30,25 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("lef_files", nargs="+", help="technology LEF first")
-    parser.add_argument("--macro", action="append", default=[], help="macro cell name, drawn apart")
+    parser.add_argument("--macro", action="append", default=[], help="macro or partition cell name, drawn apart")
+    parser.add_argument("--straps", nargs="+", default=["M5", "M5.PIN"], help="layers of the power straps")
+    parser.add_argument("--pins", nargs="+", default=["M4.PIN"], help="layers of the signal pins")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--wires", action="store_true", help="draw the signal wires on M2 to M4 too")
     parser.add_argument("--leave-out", help="pattern of cells not drawn, such as fill")
     arguments = parser.parse_args()
-    picture_layers = PICTURE_LAYERS
+    sources = {"straps": arguments.straps, "pins": arguments.pins}
+    picture_layers = [(name, sources.get(name, layers), *colours) for name, layers, *colours in PICTURE_LAYERS]
     if arguments.wires:
-        picture_layers = PICTURE_LAYERS[:2] + WIRE_LAYERS + PICTURE_LAYERS[2:]
+        picture_layers = picture_layers[:2] + WIRE_LAYERS + picture_layers[2:]
     leave_out = re.compile(arguments.leave_out) if arguments.leave_out else None
 
     # Read the DEF over the LEF abstracts
     # Cells take their outlines from LEF, because a FOREIGN statement would
     # otherwise leave them as empty placeholders.
     options = db.LoadLayoutOptions()
-    options.lefdef_config.lef_files = arguments.lef_files
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef_files]
+    options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.macro_resolution_mode = 1
     options.lefdef_config.produce_cell_outlines = True
     options.lefdef_config.cell_outline_layer = "OUTLINE"
@@ -79,8 +85,9 @@ def main():
         elif not box.empty():
             canvas.shapes(layers["cells"]).insert(box)
     canvas.shapes(layers["die"]).insert(top.bbox())
-    if arguments.macro and not macros:
-        sys.exit(f"layout_image: no instance of {', '.join(arguments.macro)}")
+    missing = sorted(set(arguments.macro) - {instance.cell.name for instance in top.each_inst()})
+    if missing:
+        sys.exit(f"layout_image: no instance of {', '.join(missing)}")
 
     # Show the picture layers in fixed colours
     view = lay.LayoutView()

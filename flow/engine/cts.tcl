@@ -1,6 +1,6 @@
 # lrc_engine clock tree
 
-source flow/engine/kit.tcl
+source flow/engine/engine_kit.tcl
 source flow/engine/tree.tcl
 set_thread_count $::env(ENGINE_THREADS)
 set build $::env(ENGINE_BUILD)/cts

@@ -1,6 +1,6 @@
 # lrc_engine floorplan
 
-source flow/engine/kit.tcl
+source flow/engine/engine_kit.tcl
 set_thread_count $::env(ENGINE_THREADS)
 set build $::env(ENGINE_BUILD)/floorplan
 file mkdir $build

@@ -1,6 +1,6 @@
 # lrc_engine static drop estimate
 
-source flow/engine/kit.tcl
+source flow/engine/engine_kit.tcl
 set_thread_count $::env(ENGINE_THREADS)
 set build $::env(ENGINE_BUILD)/place
 

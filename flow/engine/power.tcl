@@ -1,6 +1,6 @@
 # lrc_engine power grid
 
-source flow/engine/kit.tcl
+source flow/engine/engine_kit.tcl
 set_thread_count $::env(ENGINE_THREADS)
 set build $::env(ENGINE_BUILD)/floorplan
 read_db $build/lrc_engine.odb

@@ -1,6 +1,6 @@
 # lrc_engine scan flops
 
-source flow/engine/kit.tcl
+source flow/engine/engine_kit.tcl
 set_thread_count $::env(ENGINE_THREADS)
 set build $::env(ENGINE_BUILD)/scan
 file mkdir $build

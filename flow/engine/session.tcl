@@ -1,6 +1,6 @@
 # Routed-stage session for lrc_engine
 
-source flow/engine/kit.tcl
+source flow/engine/engine_kit.tcl
 source flow/engine/tree.tcl
 source flow/common/checks.tcl
 set_thread_count $::env(ENGINE_THREADS)

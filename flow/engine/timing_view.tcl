@@ -1,6 +1,6 @@
 # lrc_slice timing view for the top
 
-source flow/engine/kit.tcl
+source flow/engine/engine_kit.tcl
 set_thread_count $::env(ENGINE_THREADS)
 set views $::env(ENGINE_BUILD)/views
 set checkpoint $::env(ENGINE_SLICE_ODB)

@@ -46,7 +46,7 @@ clean-slice:
 
 # Hash each stage's inputs, the previous stage's hash among them
 $(SLICE)/synth/inputs.sha: FORCE
-	@$(HASH) $@ $(SLICE_RTL) flow/common/synth.tcl flow/common/abc_delay.script flow/common/kit.tcl \
+	@$(HASH) $@ $(SLICE_RTL) flow/slice/synth.tcl flow/slice/abc_delay.script flow/common/kit.tcl \
 		flow/common/cell_count.py --text "$(YOSYS_VERSION)"
 
 $(SLICE)/scan/inputs.sha: $(SLICE)/synth/inputs.sha FORCE
@@ -95,8 +95,8 @@ $(SLICE)/final_image/inputs.sha: $(SLICE)/final/inputs.sha FORCE
 # Synthesis
 $(SLICE)/synth/lrc_slice.v: $(SLICE)/synth/inputs.sha | $(KIT_LIBS)
 	$(RUN_STAGE) $(@D) env $(SLICE_STAGE_ENV) RTL="$(SLICE_RTL)" MACROS=fakeregfile_64x64 CLOCK_PERIOD_PS=1000 \
-		yosys -c flow/common/synth.tcl
-	$(PYTHON) flow/common/cell_count.py $(@D)/stat.json --estimate 25000 --output $(@D)/cells.txt
+		yosys -c flow/slice/synth.tcl
+	$(PYTHON) flow/common/cell_count.py $(@D)/stat.txt --estimate 25000 --output $(@D)/cells.txt
 
 # Scan flops, floorplan, power grid, taps and placement, each from the previous checkpoint
 $(SLICE)/scan/lrc_slice.odb: $(SLICE)/scan/inputs.sha | $(SLICE)/synth/lrc_slice.v

@@ -1,7 +1,7 @@
 # Synthesis to ASAP7
 
 yosys -import
-source [file dirname [info script]]/kit.tcl
+source flow/common/kit.tcl
 
 set level $::env(LEVEL)
 set stage_dir $::env(STAGE_DIR)
@@ -68,7 +68,7 @@ dfflibmap {*}$seq_liberty_args {*}$dont_use_args
 opt
 
 # Write the delay target into the ABC script
-set handle [open [file dirname [info script]]/abc_delay.script]
+set handle [open flow/slice/abc_delay.script]
 set abc_script [string map [list {{D}} $period_ps] [read $handle]]
 close $handle
 set handle [open $stage_dir/abc.script w]

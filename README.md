@@ -57,8 +57,9 @@ of 2.2%, and lvs finds n-wells without a tap (see Sign-off). Each row names the 
 The partitions stand at (40.176, 116.928) and (184.896, 116.928) in R0 and at
 (40.176, 7.038) and (184.896, 7.038) in MX, with channels of 11.72 um and
 11.88 um, a west strip of 40 um for the RAMs and an east strip of 18 um for
-the egress buffer. The top's outline, 336.096 x 221.940 um, is the figure
-that a goal on die_area_um2 would bound (74,593 um2).
+the egress buffer. The specification, section Floorplan, derives both
+outlines. The locked limits hold them as goals on the die area, at most
+13,040 um2 for lrc_slice and 74,600 um2 for lrc_engine.
 
 ## RTL freeze
 
@@ -95,7 +96,7 @@ that shows it failing on a bad input:
 |---|---|
 | scan-flush-slice, scan-flush-engine | shifts patterns through every scan chain of the final netlist and reads each flop's position (tests/scan, scripts/scan_flush.py) |
 | flat-sta-slice, flat-sta-engine | setup and hold in OpenSTA across the hierarchy, the top with its four partition copies and each level's SPEF, every mode and corner |
-| clock-report-slice, clock-report-engine | insertion, skew, trunk delay and port-register mean arrival of both clocks, flat with macro pins, against the architecture's budgets |
+| clock-report-slice, clock-report-engine | insertion, skew, trunk delay and port-register mean arrival of both clocks, flat with macro pins, against the specification's clock budgets (section Insertion delay) |
 | metrics-slice, metrics-engine | SLVT share, partition utilization and channel widths |
 | xcheck | four-state Icarus simulation: no control output is unknown after reset |
 | withdrawn-slice, withdrawn-engine | the cells that the kit update withdraws |
@@ -116,9 +117,8 @@ files.
 | withdrawn | 8 ICGx1, no AOI or OAI | none |
 | xcheck | PASS | (one check of the RTL) |
 
-`signoff/pending` holds the misses, each with its figure: the locked planned
-cell counts are twice the requirements' estimates (lock-cells), and the
-top's failing and open classes of r11.
+`signoff/pending` holds the misses, each with its figure: the top's failing
+and open classes of r11.
 
 Open items of the first full pass:
 
@@ -167,8 +167,6 @@ Open items of the first full pass:
   registered, so no view arc passes a register file.
 - An access that meets a core reset after the core carried it out answers
   SLVERR although a table write may have taken effect (R2).
-- The top's stages rebuild on file dates, not on the content of their
-  inputs as the partition's do.
 - The top's synthesis leaves 1,371 registers with generated names, the
   solver's cells among them, so sign-off's rtl check finds no partner for
   them and fails (r11); equiv of the final with the synthesized netlist
@@ -224,11 +222,10 @@ utilization).
     make slice-final        # then stitch, cts, grt, drt, repair on the routed wires, fill, GDS
     make engine-views       # the partition's LEF and Liberty per corner, one session each
     make engine-stitch      # lrc_engine: synth, scan, floorplan, power, place, chains
-    make engine-final       # then cts, grt, drt, fill, GDS
-    make engine-eco         # repair on the routed wires, out of the chain since r11
+    make engine-final       # then cts, grt, drt, repair on the routed wires, fill, GDS
     make signoff            # every level to GDS, the whole sign-off and the own checks
 
-Each partition stage writes a checkpoint under `build/lrc_slice/<stage>/` and
-rebuilds only when the content of its inputs changes; the top's stages under
-`build/lrc_engine/<stage>/` follow file dates. The partition's stages use 8
-threads and the top's 12 (from run r11), so that runs repeat exactly.
+Each stage writes a checkpoint under `build/lrc_slice/<stage>/` or
+`build/lrc_engine/<stage>/` and rebuilds only when the content of its inputs
+changes. The partition's stages use 8 threads and the top's 12 (from run
+r11), so that runs repeat exactly.
