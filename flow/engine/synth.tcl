@@ -50,6 +50,14 @@ delete t:\$print
 # keeps the hierarchy, so that these stages can stay modules until mapping ends.
 setattr -mod -set keep_hierarchy 1 lrc_fill_stage* lrc_drain_stage*
 
+# Map register arrays to word flops before synthesis
+# Left to the memory passes, the sixteen byte writes of each solver row merge into
+# two 64-bit words, and some address registers fold into read ports that are later
+# rebuilt as unnamed flops, so no RTL register matches these flops by name.
+yosys proc
+memory_collect
+memory_map
+
 # Elaborate and flatten around the stages, partitions and macros
 synth -top lrc_engine -flatten -noabc
 opt -purge
@@ -63,7 +71,7 @@ opt -purge
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Hold register enables with one AO22 cell in front of each flop
+# Hold register enables with one AOI22 cell in front of each flop
 # The top infers no clock gates. With 283 inferred gates (run r08) the tree builder
 # balanced the gated branches as macros, padded them with strings of delay buffers,
 # and spread the core flops' clock arrival over 227 ps against the flat skew budget
