@@ -86,10 +86,12 @@ foreach inst [$block getInsts] {
 # Rows stop one row further from a block's top and bottom edges than the grid's straps do, because
 # the M5 straps end at the grid's halo and a rail on that line got no via (r10: 21.8% drop on
 # VDD at the north edge of the horizontal channel).
+# The top uses the partitions' tap cell: the lvs check takes as taps the cells of the top's own
+# tap master only, and with a different one it found 1,532 of the partitions' n-wells untapped (r11).
 set row_halo [expr {$halo + $row_step}]
 tapcell -distance 25 \
-    -tapcell_master TAPCELL_ASAP7_75t_L \
-    -endcap_master TAPCELL_ASAP7_75t_L \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $halo -halo_width_y $row_halo
 
 # Keep the channel register stages in the vertical channel
