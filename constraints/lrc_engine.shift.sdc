@@ -11,10 +11,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold scan shifting on
-# Shift mode times the chains alone, with every scan flop and the partitions selecting scan_in.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads at the boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -37,8 +33,10 @@ set core_clock [at_mean_arrival clk_core]
 set ctrl_clock [at_mean_arrival clk_ctrl]
 
 # Scan ports at 45% in and 50% out of the shift period
-set_input_delay {*}$core_clock -max 2250 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
+# scan_en is left free, so that its tree to every scan flop is timed here against the
+# same input budget, and the functional paths are timed at the shift period with it.
+set_input_delay {*}$core_clock -max 2250 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$ctrl_clock -max 2500 [get_ports scan_out*]
 set_output_delay {*}$ctrl_clock -min 0 [get_ports scan_out*]
 

@@ -14,7 +14,11 @@ source $::env(ENGINE_PLATFORM)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Route the clock nets above the leaves on M6 and M7
+# r11 routed them on M4 and M5, where they extracted at 20 to 30 ohm/um, and the
+# longest ran up to 1.7 times slower than their estimate. The estimate's M5 figure
+# of 19 ohm/um stands for M6 and M7 at the minimum width with their vias.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}]
 set block [ord::get_db_block]
 
@@ -62,8 +66,22 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $ram_clocks] RAM and [llength $partition_clocks] partition clock pins taken off their nets"
 
+# Hang the core registers on one driver for each region around the partitions
+# Built over the whole die, the tree put its branch points in the channels' crossing,
+# so that registers beside the clock pin were clocked through the die's middle and
+# back, up to 500 ps at the slow corner. Each region now gets a tree of its own.
+set partition_insts {}
+foreach iterm $partition_clocks {
+    lappend partition_insts [$iterm getInst]
+}
+set regions [build_region_roots clk_core $partition_insts BUFx24_ASAP7_75t_L]
+set tree_nets [list [[[$block findBTerm clk_ctrl] getNet] getName]]
+dict for {region entry} $regions {
+    lappend tree_nets [[lindex $entry 0] getName]
+}
+
 # Build the register trees of both clocks
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
     -dont_use_dummy_load -sink_clustering_enable -sink_clustering_size 15 -sink_clustering_max_diameter 25 \
     -repair_clock_nets
@@ -73,10 +91,14 @@ foreach port {clk_core clk_ctrl} {
     move_roots_to_port $port
 }
 
-# Route the upper clock nets at double width and spacing
-# The rule goes on before any arrival is measured, as the estimates read it.
-create_ndr -name clock_double -width {*2} -spacing {*2}
-puts "cts: [assign_upper_ndr clock_double] clock nets above the leaves at double width and spacing"
+# Legalize the trees before their arrivals are measured
+detailed_placement -max_displacement {70 70}
+
+# Route the upper clock nets at double spacing
+# The kit allows a wire of the minimum width or an odd multiple of it, so the rule
+# widens nothing. The rule goes on before any arrival is measured, as the estimates read it.
+create_ndr -name clock_spacing -spacing {*2}
+puts "cts: [assign_upper_ndr clock_spacing] clock nets above the leaves at double spacing"
 
 # Move the registers that the builder left on upper nets to the nearest leaf
 foreach port {clk_core clk_ctrl} {
@@ -86,11 +108,27 @@ foreach port {clk_core clk_ctrl} {
 # Move each leaf buffer to the middle of its flops
 puts "cts: [centre_leaf_buffers] leaf buffers moved to the median of their flops"
 
+# Split the upper nets whose loads lie beyond 40 um of their driver
+foreach port {clk_core clk_ctrl} {
+    puts "cts: [split_wide_nets $port 40.0 25.0 BUFx16f_ASAP7_75t_L clkbuf_split_$port] buffers split the wide upper nets of $port"
+}
+
 # Hang each RAM's clock pin on a buffer beside the nearest leaf of its old net's tree
 foreach entry $ram_clocks {
     lassign $entry iterm net_name
     hang_on_nearest_leaf $iterm [$block findNet $net_name] BUFx12_ASAP7_75t_L
 }
+
+# Balance the regions at their registers' mean arrival
+set region_pins [dict create]
+dict for {region entry} $regions {
+    set pins {}
+    foreach name [lindex $entry 1] {
+        lappend pins [get_pins $name]
+    }
+    dict set region_pins $region $pins
+}
+set region_steps [balance_regions $regions $region_pins SS BUFx12_ASAP7_75t_L 23.5]
 
 set core_pins [flop_clock_pins clk_core]
 foreach entry $ram_clocks {
@@ -98,8 +136,9 @@ foreach entry $ram_clocks {
 }
 lassign [arrival_spread $core_pins SS] core_low core_high core_mean
 
-# Delay the early core leaves into a window of 95 ps below the latest sink
-set core_floor [expr {$core_high - 95.0}]
+# Delay the early core leaves into a window of 70 ps below the latest sink
+# The partitions' own sinks spread over about 60 ps, and the flat core skew must stay within 90 ps.
+set core_floor [expr {$core_high - 70.0}]
 puts [format "cts: core sinks %.1f to %.1f ps, mean %.1f ps, leaves before %.1f ps padded" $core_low $core_high $core_mean $core_floor]
 set padded [pad_early_leaves clk_core $core_floor SS BUFx4_ASAP7_75t_L clkbuf_core_pad]
 lassign [arrival_spread $core_pins SS] core_low core_high core_mean
@@ -126,11 +165,19 @@ set partition_pins {}
 foreach iterm $partition_clocks {
     lappend partition_pins [get_pins [[$iterm getInst] getName]/clk_core]
 }
-set trunk_target [expr {min($core_mean - $partition_insertion, $trunk_budget - 5.0)}]
-set trunk_steps [delay_loads [$block findNet clknet_trunk_root] $partition_pins 2 $trunk_target SS BUFx12_ASAP7_75t_L clkbuf_trunk_delay]
+# Coarse steps of about 23 ps come first, then finer ones of a smaller buffer that stop
+# 3 ps short of the target, so that the trunk ends close under its budget without passing it.
+set trunk_target [expr {min($core_mean - $partition_insertion, $trunk_budget)}]
+set trunk_steps [delay_loads [$block findNet clknet_trunk_root] $partition_pins 2 [expr {$trunk_target - 15.0}] SS \
+    BUFx12_ASAP7_75t_L clkbuf_trunk_delay]
+incr trunk_steps [delay_loads [$block findNet clknet_trunk_root] $partition_pins 2 [expr {$trunk_target - 3.0}] SS \
+    BUFx4_ASAP7_75t_L clkbuf_trunk_trim]
 
 # Give the new upper clock nets the same rule
-puts "cts: [assign_upper_ndr clock_double] clock nets above the leaves at double width and spacing"
+puts "cts: [assign_upper_ndr clock_spacing] clock nets above the leaves at double spacing"
+
+# Remove the clock buffers left without loads
+puts "cts: [remove_idle_clock_buffers] idle clock buffers removed"
 
 # Legalize the tree
 detailed_placement -max_displacement {70 70}
@@ -176,7 +223,7 @@ puts $report [format "shift setup WNS %.1f ps, hold WNS %.1f ps" \
 read_sdc constraints/lrc_engine.func.sdc
 puts $report [format "%d flops moved early on %d branches or gates for control-to-core transfers, %d kept behind shared clock gates, %d hold buffers in front of them" \
     $moved $branches $kept [count_hold_buffers $transfer]]
-puts $report "$ctrl_steps delay buffers on the control clock, $trunk_steps on the partition trunk, $padded in front of early core leaves"
+puts $report "$region_steps delay buffers on the core regions, $ctrl_steps on the control clock, $trunk_steps on the partition trunk, $padded in front of early core leaves"
 write_cell_counts $report
 close $report
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $build/timing.rpt

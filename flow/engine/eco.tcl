@@ -37,12 +37,10 @@ write_clock_slew $report $corners 60
 write_slew_violations $report
 
 # Repair slew and capacitance on the extracted wires, then setup
-# Hold is left to the next pass's tree. The misses come from the routed tree's
-# late end (flat core skew about 134 ps in r10), and in r10 the hold repair on
-# the routed database moved 12,789 nets at 86.9% utilization and cost 420 ps
-# of setup on the stream inputs. The clock nets keep their rule: r10's repair
-# took it off 90 of them, which slowed the trunk by 33 ps and left five of
-# them open.
+# scan_en is released from its case analysis, so that its tree is repaired too.
+# Hold stays with the tree stage. Nets that the repair changes lose their extracted
+# wires, and on r11's database a hold repair read them from wire load models and
+# left hold 22 ps worse after 1,175 buffers.
 set before [net_pins]
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
@@ -74,11 +72,45 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 # Route the changed nets in detail
-# A repair that changed nothing leaves the routed wires as they are. The
-# router's rounds are bounded, as the changed nets are few.
+# The router can stop on DRT-1231, a pin without an access point, also on a net
+# that the repair left alone (r11). Every net on that pin's instance then loses
+# its wires and the route starts again, up to three times.
+proc route_changed_nets {build} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route -output_drc $build/drc.rpt -droute_end_iter 5 -verbose 1} message]} {
+            return
+        }
+        if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name]} {
+            error "eco: detailed route stopped: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: detailed route stopped on $inst_name, which is not in the database"
+        }
+        set dropped 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr dropped
+            }
+        }
+        puts "eco: DRT-1231 at [$inst getName], $dropped of its nets lose their wires, route again"
+    }
+    error "eco: detailed route still stops on DRT-1231 after three attempts"
+}
+
 set violations 0
 if {$rerouted > 0} {
-    detailed_route -output_drc $build/drc.rpt -droute_end_iter 5 -verbose 1
+    route_changed_nets $build
     set violations [drt::detailed_route_num_drvs]
     puts "eco: $violations violations left"
 }

@@ -10,7 +10,7 @@ read_engine_liberty SS
 read_db $::env(ENGINE_BUILD)/floorplan/lrc_engine_power.odb
 read_sdc constraints/lrc_engine.func.sdc
 source $::env(ENGINE_PLATFORM)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Give M8 and M9 a resistance
 # The kit's wire settings stop at M7, and the power analysis refuses layers without one.

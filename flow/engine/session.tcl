@@ -19,7 +19,7 @@ proc open_stage {checkpoint} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -clock -layer M5
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal M2-M7 -clock M6-M7
     set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*}]
 }
 

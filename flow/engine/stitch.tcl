@@ -160,8 +160,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$lockup findITerm D] connect $net
     [$lockup findITerm CLK] connect [[$block findBTerm clk_core] getNet]
     set net [net_of [$lockup findITerm Q] scan_lockup_net_$chain]
-    set last_partition [$block findInst [lindex $partitions end]]
-    lassign [centre [[$last_partition findITerm [format {scan_out[%d]} $chain]] getBBox]] x y
+    # Stand the latch beside the flop that it feeds
+    # The latch opens half a core cycle late, so in func mode its path to that flop's
+    # scan input has half a cycle; in r11 it stood at the partition's pin and missed by 27 ps.
+    set receivers [lindex $ctrl_strips $chain]
+    if {[llength $receivers]} {
+        lassign [centre [[lindex $receivers 0] getBBox]] x y
+    } else {
+        lassign [centre [[lindex [$output_port getBPins] 0] getBBox]] x y
+    }
     $lockup setLocation $x $y
     $lockup setPlacementStatus PLACED
     lappend elements [list lockup [$lockup getName]]

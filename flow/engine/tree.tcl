@@ -668,3 +668,303 @@ proc pad_early_leaves {port floor_ps corner master_name prefix} {
     }
     return $padded
 }
+
+# Split clock nets whose loads spread far from their driver
+# Loads within reach of the driver stay on its net. The others go in groups, each
+# within the group radius of its farthest load, behind a new buffer at the group's
+# median, or halfway to a lone load. In r11 upper nets of up to 19 loads ran 157 um
+# and routed 1.7 times slower than their estimate, which made the tree's late end.
+proc split_wide_nets {port reach_um radius_um master_name prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set reach [ord::microns_to_dbu $reach_um]
+    set radius [ord::microns_to_dbu $radius_um]
+    set added 0
+    lassign [tree_buffers $port] uppers leaves
+    foreach driver $uppers {
+        set net [[$driver findITerm Y] getNet]
+        lassign [box_centre [$driver getBBox]] driver_x driver_y
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            lassign [box_centre [[$iterm getInst] getBBox]] x y
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > $reach} {
+                lappend far [list $distance $x $y $iterm]
+            }
+        }
+        if {[llength [$net getITerms]] < 6 || [llength $far] == 0} {
+            continue
+        }
+        set far [lsort -real -decreasing -index 0 $far]
+        while {[llength $far]} {
+            lassign [lindex $far 0] distance seed_x seed_y
+            set group {}
+            set rest {}
+            foreach entry $far {
+                lassign $entry distance x y
+                if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set far $rest
+            set name ${prefix}_[incr added]
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block ${name}_net]
+            $branch setSigType CLOCK
+            set xs {}
+            set ys {}
+            foreach entry $group {
+                lassign $entry distance x y iterm
+                $iterm disconnect
+                $iterm connect $branch
+                lappend xs $x
+                lappend ys $y
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $branch
+            if {[llength $group] > 1} {
+                set middle [expr {[llength $xs] / 2}]
+                set x [lindex [lsort -integer $xs] $middle]
+                set y [lindex [lsort -integer $ys] $middle]
+            } else {
+                set x [expr {($driver_x + [lindex $xs 0]) / 2}]
+                set y [expr {($driver_y + [lindex $ys 0]) / 2}]
+            }
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+        }
+    }
+    return $added
+}
+
+# Give the region of a point around the partitions
+# The strips west and east of the partitions, the rows north and south of them and
+# the two channels between them each split in two along the die's middle.
+proc sink_region {x y bounds} {
+    lassign $bounds left right bottom top channel_bottom channel_top middle_x middle_y
+    if {$x < $left} {
+        return [expr {$y < $middle_y ? "west_south" : "west_north"}]
+    }
+    if {$x > $right} {
+        return [expr {$y < $middle_y ? "east_south" : "east_north"}]
+    }
+    if {$y > $top} {
+        return [expr {$x < $middle_x ? "north_west" : "north_east"}]
+    }
+    if {$y < $bottom} {
+        return [expr {$x < $middle_x ? "south_west" : "south_east"}]
+    }
+    if {$y >= $channel_bottom && $y <= $channel_top} {
+        return [expr {$x < $middle_x ? "channel_west" : "channel_east"}]
+    }
+    return [expr {$y < $middle_y ? "middle_south" : "middle_north"}]
+}
+
+# Put a buffer of a new net at a point, fed from a net
+proc place_clock_buffer {master name input_net x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+# Give the median point of a list of iterms
+proc median_point {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set middle [expr {[llength $xs] / 2}]
+    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+# Hang a clock port's registers on one driver for each region around the partitions
+# A buffer beside the port feeds one hub for each quadrant of the die, and each hub
+# feeds the drivers of the regions in its quadrant. Gives a dict from region to its
+# driver's net and the names of its registers' clock pins.
+proc build_region_roots {port partitions master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set clock_port [$block findBTerm $port]
+    set port_net [$clock_port getNet]
+    set die [$block getDieArea]
+
+    # Find the regions' bounds
+    set lefts {}
+    set rights {}
+    set bottoms {}
+    set tops {}
+    foreach inst $partitions {
+        set box [$inst getBBox]
+        lappend lefts [$box xMin]
+        lappend rights [$box xMax]
+        lappend bottoms [$box yMin]
+        lappend tops [$box yMax]
+    }
+    set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set channel_bottom [tcl::mathfunc::min {*}$tops]
+    set channel_top [tcl::mathfunc::max {*}$bottoms]
+    set bounds [list [tcl::mathfunc::min {*}$lefts] [tcl::mathfunc::max {*}$rights] \
+        [tcl::mathfunc::min {*}$bottoms] [tcl::mathfunc::max {*}$tops] $channel_bottom $channel_top $middle_x $middle_y]
+
+    # Sort the registers by region
+    set members [dict create]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || ![is_clock_sink [$iterm getInst]]} {
+            continue
+        }
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        dict lappend members [sink_region $x $y $bounds] $iterm
+    }
+
+    # Buffer the port
+    lassign [box_centre [[lindex [$clock_port getBPins] 0] getBBox]] port_x port_y
+    set port_y [expr {min($port_y, [$die yMax] - [ord::microns_to_dbu 3.0])}]
+    set root_net [place_clock_buffer $master clkbuf_${port}_root $port_net $port_x $port_y]
+
+    # Place each region's driver at the middle of its registers
+    set quadrants [dict create]
+    set points [dict create]
+    dict for {region iterms} $members {
+        set point [median_point $iterms]
+        dict set points $region $point
+        lassign $point x y
+        set quadrant [expr {$y < $middle_y ? "south" : "north"}]_[expr {$x < $middle_x ? "west" : "east"}]
+        dict lappend quadrants $quadrant $region
+    }
+
+    # Feed the drivers through one hub a quadrant
+    set roots [dict create]
+    dict for {quadrant regions} $quadrants {
+        set xs {}
+        set ys {}
+        foreach region $regions {
+            lassign [dict get $points $region] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        # Stand the hub at the driver nearest the middle of its drivers
+        # The middle itself often lies over a partition, and legalizing moved such hubs 50 um.
+        set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set best ""
+        foreach x $xs y $ys {
+            set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set hub_x $x
+                set hub_y $y
+            }
+        }
+        set hub_net [place_clock_buffer $master clkbuf_${port}_hub_$quadrant $root_net $hub_x $hub_y]
+        foreach region $regions {
+            lassign [dict get $points $region] x y
+            set net [place_clock_buffer $master clkbuf_${port}_region_$region $hub_net $x $y]
+            set names {}
+            foreach iterm [dict get $members $region] {
+                $iterm disconnect
+                $iterm connect $net
+                lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+            dict set roots $region [list $net $names]
+            puts "cts: [llength $names] registers of $port in region $region, hub $quadrant"
+        }
+    }
+    return $roots
+}
+
+# Remove the clock buffers that drive nothing
+# Moving registers to early branches can leave a leaf buffer without loads, and
+# such a buffer still loads its net and has no parasitics of its own (r11: two).
+proc remove_idle_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm Y]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set net [$output getNet]
+            if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                continue
+            }
+            set input_net [[$inst findITerm A] getNet]
+            if {$input_net eq "NULL" || [$input_net getSigType] ne "CLOCK"} {
+                continue
+            }
+            puts "cts: [$inst getName] drives nothing and is removed"
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+# Delay the regions' drivers until every region's mean arrival meets the latest
+# The target is the latest region's mean in the first round and stays there, since a
+# buffer's delay varies with where it lands. Each round estimates once, then puts in
+# front of each early region as many buffers as its lag holds at the given delay a buffer.
+proc balance_regions {regions region_pins corner master_name step_ps} {
+    set steps 0
+    set nets [dict create]
+    dict for {region entry} $regions {
+        dict set nets $region [lindex $entry 0]
+    }
+    set target ""
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set means [dict create]
+        dict for {region pins} $region_pins {
+            set values {}
+            foreach pin $pins {
+                lappend values [sta::time_sta_ui [clock_arrival $pin $corner]]
+            }
+            dict set means $region [lindex [spread $values] 2]
+        }
+        if {$target eq ""} {
+            set target [tcl::mathfunc::max {*}[dict values $means]]
+        }
+        set added 0
+        dict for {region mean} $means {
+            set count [expr {max(0, int(($target - $mean) / $step_ps + 0.5))}]
+            puts [format "cts: region %s at %.1f ps against %.1f ps, %d buffers" $region $mean $target $count]
+            for {set index 0} {$index < $count} {incr index} {
+                dict set nets $region [pad_net [dict get $nets $region] $master_name clkbuf_region_delay_${region}_${round}_$index]
+                incr added
+            }
+        }
+        incr steps $added
+        if {$added == 0} {
+            break
+        }
+    }
+    return $steps
+}
