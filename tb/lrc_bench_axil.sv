@@ -44,6 +44,8 @@ module lrc_bench_axil
   realtime read_accept_time;
   int writes;
   int reads;
+  realtime bvalid_rise_time;
+  realtime rvalid_rise_time;
 
   function automatic void seed_random(input logic [31:0] seed);
     random_state = next_random(seed ^ 32'h5EED_0005);
@@ -317,6 +319,11 @@ module lrc_bench_axil
     s_axil_rready = 1'b0;
   endfunction
 
+  // Note the edge that raises each response
+  always @(posedge s_axil_bvalid) bvalid_rise_time = $realtime;
+
+  always @(posedge s_axil_rvalid) rvalid_rise_time = $realtime;
+
   // Previous edge, for the stability rule
   logic b_held;
   logic [1:0] b_held_resp;
@@ -336,6 +343,8 @@ module lrc_bench_axil
     read_accept_time = 0.0;
     writes = 0;
     reads = 0;
+    bvalid_rise_time = 0.0;
+    rvalid_rise_time = 0.0;
     b_held = 1'b0;
     b_held_resp = '0;
     r_held = 1'b0;

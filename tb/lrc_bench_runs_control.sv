@@ -527,6 +527,123 @@ module lrc_bench_runs_control;
     lrc_bench.note("staging register across resets checked");
   endtask
 
+  // Acknowledge against a core reset
+  //
+  // An access waiting on the handshake answers OKAY when the core's
+  // acknowledge reaches the control domain in the same control cycle as the
+  // core reset. Every output comes from a flip-flop, so the cycle that decides
+  // the response is the control cycle before the edge that raises the response
+  // valid, at time E in an access without a reset, and the acknowledge is
+  // registered at the edge that opens that cycle, E - 2 core periods. The core
+  // reset is asserted asynchronously at the pin. The control domain registers
+  // it at the first control edge after the fall, and the core clears its end
+  // of the handshake, the acknowledge with it, at the first core edge after
+  // the fall. A fall at E - (k + 0.5) core periods is therefore seen after the
+  // decision for k = 0 and 1, at the same edge as the acknowledge for k = 2,
+  // and from k = 3 the core drops the acknowledge before the control domain
+  // registers it. The access answers OKAY for k up to 2 and SLVERR from 3.
+  localparam int ACK_WORD = SCRATCH + 22;
+  localparam int ACK_LAST_OKAY = 2;
+
+  function automatic realtime response_rise(input logic write);
+    return write ? lrc_bench.axil.bvalid_rise_time : lrc_bench.axil.rvalid_rise_time;
+  endfunction
+
+  // Trial -1 has no reset and times the response, trial k drops the core reset at E - (k + 0.5) periods
+  task automatic ack_reset_sweep(input logic write);
+    realtime start;
+    realtime latency;
+    realtime rise;
+    logic [1:0] response;
+    logic [1:0] expected;
+    logic [31:0] data;
+    logic aborted;
+    logic done;
+    logic [63:0] previous;
+    logic [63:0] fresh;
+    logic [63:0] after;
+    string outcomes;
+    string what;
+    int trials;
+    latency = 0.0;
+    trials = 0;
+    outcomes = "";
+    for (int k = -1; k < trials; k++) begin
+      what = (k < 0) ? $sformatf("table %s without a reset", access_name(write))
+                     : $sformatf("core reset %0d.5 cycles before a table %s's response", k, access_name(write));
+      previous = model_word(ACK_WORD);
+      fresh = random_word();
+
+      // Stage the lower half, then start the access on the upper half
+      if (write) lrc_bench.register_write(table_address(ACK_WORD, 0), fresh[31:0], 4'hF, RESP_OKAY);
+      lrc_bench.ctrl_step(1);
+      start = $realtime;
+      done = 1'b0;
+      fork
+        begin
+          if (write) lrc_bench.axil.write(table_address(ACK_WORD, 1), fresh[63:32], 4'hF, response, aborted);
+          else lrc_bench.axil.read(table_address(ACK_WORD, 1), data, response, aborted);
+          if (aborted) lrc_bench.report_error({what, ": access abandoned"});
+          done = 1'b1;
+        end
+      join_none
+
+      // Drop the core reset for the minimum length
+      if (k >= 0) begin
+        #(start + latency - (real'(k) + 0.5) * lrc_bench.period_ns - $realtime);
+        lrc_bench.assert_resets(1'b1, 1'b0);
+        #(lrc_bench.period_ns * 16.0);
+        lrc_bench.release_resets();
+      end
+      while (!done) control_step(1);
+      if (k >= 0) begin
+        lrc_bench.wait_reset_done();
+        lrc_bench.ctrl_step(4);
+      end
+      rise = response_rise(write);
+
+      // Time the access without a reset
+      if (k < 0) begin
+        latency = rise - start;
+        trials = int'($floor(latency / lrc_bench.period_ns - 0.5)) + 1;
+        if (trials > 16) trials = 16;
+        if (trials <= ACK_LAST_OKAY + 2) lrc_bench.report_error($sformatf("%s: response after only %0.1f ns", what, latency));
+        lrc_bench.note($sformatf("%s: response valid rises %0.1f ns after the access starts", what, latency));
+      end
+
+      // Check the response, its edge and the word
+      expected = (k <= ACK_LAST_OKAY) ? RESP_OKAY : RESP_SLVERR;
+      if (k >= 0) outcomes = {outcomes, (response == RESP_OKAY) ? "O" : (response == RESP_SLVERR) ? "S" : "?"};
+      if (response != expected) begin
+        lrc_bench.report_error($sformatf("%s: answered %0d, expected %0d", what, response, expected));
+      end
+      if (response == RESP_OKAY && (rise - start - latency > 0.001 || start + latency - rise > 0.001)) begin
+        lrc_bench.report_error($sformatf("%s: OKAY rose %0.1f ns after the start, %0.1f ns without a reset", what,
+                                         rise - start, latency));
+      end
+      read_word(ACK_WORD, after);
+      if (write) begin
+        if (response == RESP_OKAY && after != fresh) begin
+          lrc_bench.report_error($sformatf("%s: OKAY but the word reads %016h, written %016h", what, after, fresh));
+        end
+        if (after != previous && after != fresh) begin
+          lrc_bench.report_error($sformatf("%s: word reads %016h, neither %016h nor %016h", what, after, previous, fresh));
+        end
+      end else begin
+        if (response == RESP_OKAY && data != previous[63:32]) begin
+          lrc_bench.report_error($sformatf("%s: OKAY with %08h, the word holds %08h", what, data, previous[63:32]));
+        end
+        if (response == RESP_SLVERR && data != 32'h0) begin
+          lrc_bench.report_error($sformatf("%s: SLVERR with %08h, not 0", what, data));
+        end
+        if (after != previous) lrc_bench.report_error($sformatf("%s: a read changed the word", what));
+      end
+      set_model_word(ACK_WORD, after);
+    end
+    lrc_bench.note($sformatf("core reset swept over a table %s's acknowledge, responses from the latest fall: %s",
+                             access_name(write), outcomes));
+  endtask
+
   task automatic run_resets();
     logic core;
     logic ctrl;
@@ -548,6 +665,10 @@ module lrc_bench_runs_control;
         lrc_bench.note($sformatf("%s reset swept over a table %s", reset_name(core, ctrl), access_name(access)));
       end
     end
+
+    // Sweep the core reset across the cycle in which the control side sees the acknowledge
+    ack_reset_sweep(1'b1);
+    ack_reset_sweep(1'b0);
 
     // Reset in mid-traffic, each alone and both together
     for (kind = 0; kind < 3; kind++) begin
