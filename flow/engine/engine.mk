@@ -236,7 +236,7 @@ $(ENGINE_BUILD)/final/lrc_engine.gds: $(ENGINE_BUILD)/final/gds.sha | $(ENGINE_F
 
 $(ENGINE_BUILD)/final/lrc_engine.png: $(ENGINE_BUILD)/final/image.sha | $(ENGINE_FINAL)
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/layout_image.py $(ENGINE_BUILD)/final/lrc_engine.def $@ \
-	  $(ENGINE_LEFS) $(ENGINE_IMAGE_MACROS) --leave-out FILLER
+	  $(ENGINE_LEFS) $(ENGINE_IMAGE_MACROS) --leave-out FILLER --wires M4 M5 M6 M7 --clock --width 1000
 
 # Static drop estimate from the bumps, with the specification's block power
 engine-ir: $(ENGINE_BUILD)/place/ir_VDD.csv
