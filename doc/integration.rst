@@ -216,10 +216,10 @@ bumps on M9.
      - straps 0.288 um wide, a pair every 4.32 um, 0.096 um apart. Over each partition they meet its M5 straps, and they are laid from the partition's own edge so that a VDD and VSS pair straddles its centre row.
    * - M7
      -
-     - straps 0.544 um wide, a pair every 8.4 um, 3.656 um apart
+     - straps 0.544 um wide, a pair every 8.4 um, 3.656 um apart, and over each partition a pair every 4.2 um, 1.556 um apart
    * - M8
      -
-     - straps 2.0 um wide, six pairs for each row pitch of the bumps, with a pair either side of each bump row
+     - straps 2.0 um wide, a pair every 6.105 um laid from the partitions' centre rows, so that a VDD strap runs 1.53 um below each centre row and a VSS strap 1.53 um above it
    * - M9
      -
      - straps 2.0 um wide, five pairs for each column pitch of the bumps, with the bump pads on one strap of each rail
@@ -255,7 +255,7 @@ derives the split and the bump pitch that the top's share needs.
      - 0.61% (4.26 mV) at 146.2 mW, sign-off of runs r10 and r11
    * - lrc_engine
      - 2.2%
-     - 5.83% on VDD and 6.21% on VSS (43.5 mV), missed, sign-off of run r11
+     - 5.83% on VDD and 6.21% on VSS (43.5 mV), missed, sign-off of run r11. Estimate of run r12 on r11's placement with the new grid: 2.26% on VDD and 2.17% on VSS
 
 Bump map
 --------
@@ -268,8 +268,8 @@ column pitch apart. ``flow/engine/power.tcl`` divides the die into the
 columns and rows, which keeps the pitch of each rail within the 38 um that
 the top's share of the drop needs.
 
-The sign-off feeds each rail only at its bumps, at points along the strap
-under each pad, and not at every strap. The same stage writes these points
+The sign-off feeds each rail only at its bumps, at seven points 2 um apart
+along the strap under each pad, and not at every strap. The same stage writes these points
 to ``build/lrc_engine/floorplan/lrc_engine.bumps.csv`` and as sign-off power
 sources to ``lrc_engine.bumps.toml`` beside it. ``signoff/lrc_engine.bumps.toml``
 is that file, committed, and the top's sign-off configuration includes it.

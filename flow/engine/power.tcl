@@ -26,7 +26,7 @@ set columns 10
 set rows 6
 set bump_pitch_x [snap [expr {$die_width / $columns}] 0.048 floor]
 set bump_pitch_y [snap [expr {$die_height / $rows}] 0.08 floor]
-set strap_width 1.6
+set strap_width 2.0
 puts "engine: bumps every $bump_pitch_x um across and $bump_pitch_y um up for each rail"
 
 # Build the standard-cell grid
@@ -38,14 +38,34 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offs
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.656 -pitch 8.4 -offset 2.0
 
-# Build the M8 and M9 mesh under the bumps
-# M9 straps run under each bump column, and M8 straps cross them four times a bump row.
-# Offsets count from the core edge to a strap's centre line.
-set m9_offset [expr {$bump_pitch_x / 4.0 - $core_x}]
-set m9_spacing [expr {$bump_pitch_x / 2.0 - $strap_width}]
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $m9_spacing -pitch $bump_pitch_x -offset $m9_offset -starts_with POWER
-set m8_pitch [expr {$bump_pitch_y / 4.0}]
-set m8_offset [expr {$m8_pitch / 4.0}]
+# Build the M8 and M9 mesh
+# M9 straps of each rail run five to a bump column, one of them under the bumps. The partitions draw
+# four times the top logic's current density, and this mesh carries their current sideways to the
+# bumps on layers that hold no signals. Offsets count from the core edge to a strap's centre line.
+set m9_pitch [expr {$bump_pitch_x / 5.0}]
+set m9_offset [expr {fmod($bump_pitch_x / 4.0, $m9_pitch) - $core_x}]
+add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {$m9_pitch / 2.0 - $strap_width}] -pitch $m9_pitch -offset $m9_offset -starts_with POWER
+
+# Find the partitions' centre rows
+set centre_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "lrc_slice"} {
+        set box [$inst getBBox]
+        lappend centre_rows [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set centre_rows [lsort -unique -real $centre_rows]
+set south_row [lindex $centre_rows 0]
+set north_row [lindex $centre_rows end]
+
+# Lay the M8 pairs from the centre rows
+# The drop analysis feeds a partition's whole current in along its centre row, so a VDD and VSS pair
+# straddles both partition rows, each strap's centre line a quarter pitch from the row. The pitch is
+# the distance between the rows over a whole number of pairs, close to six pairs a bump row.
+set m8_pairs [expr {round(($north_row - $south_row) / ($bump_pitch_y / 6.0))}]
+set m8_pitch [expr {($north_row - $south_row) / $m8_pairs}]
+set m8_offset [expr {fmod($south_row - $m8_pitch / 4.0, $m8_pitch) - $core_y}]
+puts [format "engine: M8 pairs every %.3f um from the partition rows at %.3f and %.3f um" $m8_pitch $south_row $north_row]
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2.0 - $strap_width}] -pitch $m8_pitch -offset $m8_offset -starts_with POWER
 
 # Join the layers
@@ -58,8 +78,17 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' M5 straps from M6
+# The drop analysis draws a hard block's whole current at the centre row of its supply pins. The M6
+# straps over a partition are therefore laid from its own edge, so that a VDD and VSS pair straddles
+# that row, and the M7 straps over it run at twice the top's density to carry the current to M8.
+set slice_height [ord::dbu_to_microns [[[ord::get_db] findMaster lrc_slice] getHeight]]
+set slice_m6_offset [expr {fmod($slice_height / 2.0 - 0.192, 4.32)}]
 define_pdn_grid -name partitions -macro -cells lrc_slice -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid partitions -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset $slice_m6_offset -starts_with POWER
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 1.556 -pitch 4.2 -offset 2.0 -starts_with POWER
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # Strap the RAMs on M5 over their M4 rails
 define_pdn_grid -name rams -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
@@ -72,7 +101,8 @@ pdngen
 
 # Record the bumps
 # A bump is a pad about 12 um long on its rail's M9 strap. It becomes a supply pin of the top, and it feeds
-# the strap at five points, which go to the sign-off's power sources and to the integration notes.
+# the strap at seven points 2 um apart, whose 1.6 um squares cover the pad's length, as the bump's
+# contact does. The points go to the sign-off's power sources and to the integration notes.
 set m9 [[ord::get_db_tech] findLayer M9]
 set pad_length 12.0
 set table [open $build/lrc_engine.bumps.csv w]
@@ -95,7 +125,7 @@ foreach net_name {VDD VSS} phase {0.25 0.75} {
                 [ord::microns_to_dbu [expr {$x - $strap_width / 2.0}]] [ord::microns_to_dbu [expr {$y - $pad_length / 2.0}]] \
                 [ord::microns_to_dbu [expr {$x + $strap_width / 2.0}]] [ord::microns_to_dbu [expr {$y + $pad_length / 2.0}]]
             $pin setPlacementStatus FIRM
-            foreach offset {-6.0 -3.0 0.0 3.0 6.0} {
+            foreach offset {-6.0 -4.0 -2.0 0.0 2.0 4.0 6.0} {
                 set point_x [format %.3f $x]
                 set point_y [format %.3f [expr {$y + $offset}]]
                 puts $table "$net_name,M9,$point_x,$point_y,${net_name}_${row}_${column}"
