@@ -44,7 +44,7 @@ of 2.2%, and lvs finds n-wells without a tap (see Sign-off). Each row names the 
 | Static IR drop 3% per rail (0.8% partition, 2.2% top) | lrc_slice 0.61% (4.26 mV on VSS, 0.58% on VDD); lrc_engine 5.83% on VDD and 6.21% on VSS from the bumps, missed | r11 sign-off |
 | Power | lrc_slice 146.2 mW at TT in the workload | r11 sign-off |
 | Cells: 25,000 per partition, top about 34,000 | lrc_slice 16,256 synthesized, 23,402 placed with the tree and hold buffers; lrc_engine 42,095 synthesized without clock gates, 53,348 final | r11 |
-| Mutants: 26 of 30, 14 of 20 in control logic | lrc_slice 83.3% and 95.0% by the design's own bench; lrc_engine 28 of 30 and 19 of 20 (three survivors listed under Open items) | r11 sign-off |
+| Mutants: 26 of 30, 14 of 20 in control logic | lrc_slice 83.3% and 95.0% by the design's own bench; lrc_engine 29 of 30 and 19 of 20 (two survivors listed under Open items) | r12, signoff run --only mutants |
 | Coverage: 90% of lines and branches | lrc_slice 100% and 100%; lrc_engine 100% and 100% | r11 sign-off |
 
 ## Outline
@@ -147,21 +147,20 @@ Open items of the first full pass:
   `clkbuf_leaf_342_clk_core`), and flat-sta-engine counts them, the four
   unread address bits and the RAMs' unused outputs as drivers without
   parasitics, although none of them has a load.
-- Three mutants survive the top's bench (`signoff run --only mutants`,
-  r11), within the bar of 85% and 70% but each without a test that kills
-  it. One bit of one product term inverted in a partition's multiply array
-  (`lrc_mac_array`, line 41) flips that product bit for every shard, and
-  every stripe at the top accumulates twelve shards, so the twelve flips
-  cancel; the partition's port-level bench, which can drive other shard
-  counts, kills it. The handshake's abort with its request condition held
-  at 1 (`lrc_handshake_ctrl`, line 69) differs only when the control side
-  sees the core's acknowledge and the core reset in the same cycle, which
-  no bench run reaches; a directed test must sweep the reset across that
-  cycle. A partition's lane FIFO with its full flag held at 0 on the write
-  side (`lrc_lane_fifo`, line 36) is not shown to differ by any bench run;
-  a test that fills a lane FIFO is needed.
-- The top's scan_en is held by case analysis in both modes, so only the
-  partition's shift mode times it.
+- Two mutants survive the top's bench (`signoff run --only mutants`, run
+  r12: 29 of 30 and 19 of 20). One bit of one product term inverted in a
+  partition's multiply array (`lrc_mac_array`, line 41) flips that product
+  bit for every shard, and every stripe at the top accumulates twelve
+  shards, so the twelve flips cancel; the partition's port-level bench,
+  which can drive other shard counts, kills it. A partition's lane FIFO
+  with its full flag held at 0 on the write side (`lrc_lane_fifo`, line 36)
+  differs only when a beat is pushed into a full FIFO, and the credit loop
+  never does that: `tb/formal/lane_credit.sby` proves that no partition's
+  FIFO takes a push while full (sby, abc pdr, 14 s), and the same proof
+  fails with the FIFO cut to seven entries. The handshake mutant of r11
+  (`lrc_handshake_ctrl`, line 69) is killed by the resets run, which sweeps
+  the core reset across the cycle in which the control side sees the
+  acknowledge.
 - The partition's timing views drop the SDC's derate lines, the 10% on the
   typical-only register files included; the partition's ports are
   registered, so no view arc passes a register file.
