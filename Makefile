@@ -59,7 +59,7 @@ ENGINE_EARLY_NEEDS ?= $(ENGINE_VIEWS)/lrc_slice.lef $(ENGINE_SLICE_LIBS)
 
 # Run every step, so that one failure still shows the others
 CI_STEPS := ci-function slice-place ci-slice-early ci-engine-early check-floorplan check-floorplan-bad \
-	check-chains check-chains-bad xcheck xcheck-bad metrics-slice
+	check-chains check-chains-bad xcheck xcheck-bad metrics-slice kit-update kit-update-bad
 
 ci:
 	@failed=""; \
@@ -92,6 +92,7 @@ ci-engine-early:
 -include flow/common/scan_flush.mk
 -include flow/common/flat_sta.mk
 -include flow/common/withdrawn.mk
+include flow/eco/eco.mk
 
 # Full sign-off of both levels with the project's own checks
 # Every level is rebuilt from its sources to GDS first. The command's verdicts and

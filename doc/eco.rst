@@ -1,0 +1,245 @@
+==============
+Kit-update ECO
+==============
+
+After sign-off the ASAP7 kit changes in two ways. It withdraws the x1 clock
+gates and the smallest drive of every AOI and OAI function in every Vt, and
+it raises the wire capacitance of M1 to M7 by 8%. The ECO absorbs both on
+each level's frozen routed database, with the outline, the partition pins
+and the macros fixed. No withdrawn cell may remain, and every target of the
+specification, the clock insertion cap included, must hold under the new
+capacitance. The frozen RTL and flow scripts stay as they are, so make still
+rebuilds the frozen databases from the installed kit.
+
+This section covers the partition ``lrc_slice``. The top's ECO places the
+partition's ECO views and is described once it has been run.
+
+Updated kit
+===========
+
+``make kit-update`` runs ``flow/eco/kit_update.py``, which reads the
+installed kit and writes the updated views under ``build/kit_update/``. It
+never writes into the kit. The withdrawn list is derived from the kit's
+Liberty by the rule of the freeze count (``scripts/withdrawn_cells.py``):
+ICGx1 and the smallest drive of each AOI and OAI function, in each of the
+L, R and SL flavours. That gives 29 cells per Vt and 87 in all. Twenty
+functions have only that one drive (AOI222, AOI311, AOI32, AOI321, AOI322,
+AOI33, AOI331, AOI332, AOI333, OAI211, OAI221, OAI222, OAI311, OAI32,
+OAI321, OAI322, OAI33, OAI331, OAI332 and OAI333), so they leave the kit
+entirely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File under ``build/kit_update/``
+     - Content
+   * - ``lib/*.lib``
+     - The 45 Liberty files that the flow reads (AO, INVBUF, OA, SIMPLE and
+       SEQ for LVT, RVT and SLVT at SS, TT and FF), without the withdrawn
+       cells. Their names match the flow's unpacked copies, so a stage reads
+       them with ``KIT_COPY=build/kit_update``.
+   * - ``lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef``
+     - The cell abstracts without the withdrawn cells, 183 per Vt.
+   * - ``cells/withdrawn.txt``, ``cells/kept_{L,R,SL}.txt``
+     - Each withdrawn cell with its Vt, function, kind and the kept cell
+       that replaces it in place (the next drive of the same function), or
+       none for a function that leaves the kit. The kept cells of each Vt.
+   * - ``setRC.tcl``
+     - The flow's layer RC with the capacitance of M1 to M7, and the
+       average signal and clock wire, times 1.08.
+   * - ``rcx_patterns.rules``
+     - The extraction rules with the coupling and fringe capacitance of
+       every Metal 1 to Metal 7 table times 1.08. Resistance is unchanged.
+
+The script prints every file with the cells it removed and every layer with
+the values it scaled. It fails when the kit lacks a withdrawn cell or its
+replacement in any corner or abstract, a layer RC line, or an extraction
+table of M1 to M7. ``make kit-update-bad`` runs it on two doctored copies
+of the kit and requires both failures:
+
+.. code-block:: text
+
+    kit_update: FAIL, corner SS Vt SLVT lacks withdrawn cell ICGx1_ASAP7_75t_SL
+    kit_update: FAIL, setRC.tcl sets no capacitance for M4
+
+Partition ECO
+=============
+
+The partition's ECO runs in four stages under ``build/lrc_slice_eco/``,
+each a script in ``flow/eco/``. Every stage that times the design reads the
+updated Liberty at SS, TT and FF and runs OpenROAD on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Stage
+     - Script
+     - Work
+   * - start
+     - (make)
+     - Copies the frozen routed database, so that closure can rebuild it
+       while the ECO runs, and records its SHA-256.
+   * - swap
+     - ``slice_swap.tcl``
+     - Removes the fill and swaps each withdrawn cell for its replacement
+       at the same place, then extracts the frozen wires with the updated
+       rules.
+   * - repair
+     - ``slice_repair.tcl``
+     - Reads those parasitics at each corner and repairs slew and
+       capacitance, setup, and hold in both modes. Cells that the ECO did
+       not touch are locked while the new and resized cells are legalized.
+       The wires of every net whose pins, cells or places changed are
+       dropped and routed again incrementally.
+   * - final
+     - ``slice_final.tcl``
+     - Fills, writes the database, DEF and netlist, extracts with the
+       updated rules and reports the clock and slack at every corner.
+   * - gds
+     - ``flow/common/stream_gds.py``
+     - Streams the layout with the updated cell abstracts.
+
+A function that leaves the kit whole has no replacement in place. The swap
+stage stops on such a cell, because it needs a remap with new nets. The
+partition's frozen netlist holds none.
+
+Run the ECO and its checks as follows. ``ECO_SLICE_FROZEN`` names another
+start database if you need one.
+
+.. code-block:: sh
+
+    make kit-update kit-update-bad
+    make eco-slice
+    make eco-withdrawn-slice eco-clock-report-slice eco-flat-sta-slice
+    signoff run signoff/lrc_slice_eco.toml
+
+The sign-off configuration ``signoff/lrc_slice_eco.toml`` includes the
+partition's locked limits, extracts every corner with the updated rules, and
+compares the ECO database with its frozen start. The outline, the pins and
+their order, the ports, the logic and the place of every cell must stay,
+except for the cells that it lists with their reasons.
+
+Changes
+=======
+
+The partition's ECO (run e1, on the frozen database of run r11) changed 25
+cells and removed none. Its frozen netlist held eight withdrawn cells, all
+ICGx1 clock gates, and no withdrawn AOI or OAI cell, so no function needed
+a remap. The repair found no setup path to mend. The stage dropped the
+wires of 51 nets and routed them again with 0 router violations. The
+sign-off's comparison with the frozen start counts 17 cells added, 8
+resized and moved, none removed, and 288 nets whose wires differ, because
+the detailed router also reshapes wires next to the ones it routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 22 32
+
+   * - Cells
+     - Change
+     - Cell after the ECO
+     - Reason
+   * - ``_28752_`` to ``_28759_`` (8)
+     - swapped
+     - ICGx2_ASAP7_75t_R
+     - The kit withdraws ICGx1_ASAP7_75t_R. ICGx2 is one site wider, so the
+       detailed placer moved each gate 0.5 to 4.0 um (x plus y) among the
+       locked cells.
+   * - ``hold9320`` to ``hold9325`` (6)
+     - added
+     - BUFx2_ASAP7_75t_R
+     - Hold at FF fell under the 10 ps repair margin with the added
+       capacitance, on paths into the multiply-accumulate array's data
+       registers (worst 9.5 ps before repair).
+   * - ``load_slew9311``, ``load_slew9314``, ``load_slew9315``, ``wire9309``,
+       ``wire9310``, ``wire9312``, ``wire9313`` (7)
+     - added
+     - BUFx3 (SL), BUFx6f (L)
+     - Slew came within the 10% repair margin of its limit on register-file
+       write data and read address nets.
+   * - ``load_slew9316``, ``load_slew9318``, ``wire9317``, ``wire9319`` (4)
+     - added
+     - BUFx2 and BUFx3 (L)
+     - Slew came within the 10% repair margin of its limit on nets that fan
+       out into the multiply-accumulate array.
+
+Figures
+=======
+
+Setup and hold come from ``make flat-sta-slice`` on the frozen final files
+(run r11) and ``make eco-flat-sta-slice`` on the ECO's (run e1), which reads
+the updated Liberty and the SPEF that the final stage extracts with the
+updated rules. The clock figures come from the matching clock reports at
+SS. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Frozen (r11)
+     - ECO (e1)
+   * - Setup at SS, TT, FF in func mode
+     - 74.2, 245.4, 289.4
+     - 54.9, 238.4, 281.9
+   * - Setup at SS, TT, FF in shift mode
+     - 990.0, 1311.7, 1503.5
+     - 964.3, 1289.9, 1482.7
+   * - Hold at SS, TT, FF in both modes
+     - 49.0, 25.0, 11.8
+     - 50.2, 26.1, 12.0
+   * - Clock sinks at SS (flops and macros), min to max
+     - 197.1 to 256.1
+     - 200.9 to 262.2
+   * - Partition tree from the clock pin at SS (limit 300)
+     - 250.6
+     - 256.7
+   * - Skew at SS over 2,527 sinks
+     - 59.1
+     - 61.3
+   * - Mean arrival at the 311 port registers at SS
+     - 195.7
+     - 199.8
+   * - Clock-pin slew, worst of the corners that the final stage reads (limit 60 at TT)
+     - 34.5 (SS, FF)
+     - 36.1 (SS, TT, FF)
+   * - Pins over their slew limit
+     - 0
+     - 0
+   * - Cells (without taps and fill)
+     - 23,402
+     - 23,419
+   * - Utilization, SLVT share
+     - 53.1%, 1.7%
+     - 53.2%, 1.8%
+   * - Router violations
+     - 0
+     - 0
+   * - Withdrawn cells (``make withdrawn-slice``, ``make eco-withdrawn-slice``)
+     - 8 ICGx1
+     - 0
+
+The flat budgets of the core clock (insertion at most 590 ps with the macro
+pins and skew at most 100 ps over the whole engine) are judged at the top.
+The partition's share of them is its own tree of at most 300 ps, which the
+ECO holds with 43 ps to spare.
+
+Sign-off
+========
+
+``signoff run signoff/lrc_slice_eco.toml -j 3`` on the ECO database of run
+e1 passed 28 checks, equivalence with the frozen synthesized netlist, lvs,
+drc, routing, slack, clocks and electrical among them. Its slack matches
+the table above to 0.1 ps (setup +54.9 ps at SS, hold +12.0 ps at FF). The
+extracted wire capacitance rose from 42.45 pF (r11) to 45.88 pF, which is
+8.1% more. Power at TT is 146.4 mW and the static drop 0.61%. Two checks
+failed in that run. The ``frozen`` check failed because the configuration
+then also listed the added buffers, which the check does not count as
+changes. With only the eight clock gates listed, ``--only frozen`` passed
+(17 cells added, 8 resized and moved, none removed). The ``record`` check
+failed because ``runs/signoff.csv`` has no row for ``lrc_slice_eco`` yet.
+The ``signoff-eco-slice`` target runs the configuration with ``--record``
+to add that row. The whole configuration has not yet passed in a single
+run.
