@@ -15,6 +15,33 @@ proc route_globally {arguments} {
     return [list [expr {max($horizontal, $vertical)}] $total]
 }
 
+# Trim the partitions' trunk toward its budget
+# The tree stage's coarse steps left the trunk at 189.3 ps at SS against 200 ps (r12), and each
+# ps there moves the partitions' sinks toward the top's own. On r12's tree a BUFx2 after the
+# trunk's root added 16.6 ps and BUFx6f beside the partition pins in place of BUFx12 took 9.1 ps
+# back, so the pair goes in when it keeps the trunk 3 ps under its budget.
+set trunk_budget 200.0
+set partition_pins [get_pins u_slice*/clk_core]
+set trunk [lindex [arrival_spread $partition_pins SS] 2]
+if {$trunk + 16.6 - 9.1 <= $trunk_budget - 3.0} {
+    pad_net [[ord::get_db_block] findNet clknet_trunk_root] BUFx2_ASAP7_75t_L clkbuf_trunk_trim
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf_trunk_u_slice* [$inst getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+        }
+    }
+    puts "grt: [assign_upper_ndr clock_spacing] clock nets above the leaves at double spacing"
+    detailed_placement -max_displacement {70 70}
+    global_connect
+    set trimmed [lindex [arrival_spread $partition_pins SS] 2]
+    puts [format "grt: partition trunk trimmed from %.1f to %.1f ps at SS" $trunk $trimmed]
+    if {$trimmed > $trunk_budget} {
+        error "grt: the trimmed trunk takes $trimmed ps, over its budget of $trunk_budget ps"
+    }
+} else {
+    puts [format "grt: partition trunk at %.1f ps at SS, left as it is" $trunk]
+}
+
 # Leave a quarter of each lower layer's tracks to the detailed router
 # Over the partitions only M6 and M7 are free, and the fill buses of the east
 # partitions cross the west ones on M6 to the vertical channel. With a quarter
