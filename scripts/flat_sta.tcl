@@ -153,13 +153,84 @@ foreach instance $blocks {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
-    fail "no parasitic annotation report"
+
+# Parse the annotation report
+# Each unannotated driver is listed under its count, and each partly annotated one is
+# followed by the loads that its parasitics miss.
+set section ""
+set counts {}
+set drivers {}
+set missed {}
+foreach line [split [string trimright $annotation "\n"] "\n"] {
+    if {$section eq "" && [regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
+        set section none
+        dict set counts none $count
+    } elseif {$section eq "none" && [regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
+        set section partial
+        dict set counts partial $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+        lappend drivers [list $name $section]
+    } elseif {[lindex $drivers end 1] eq "partial" && [regexp {^  (\S+)$} $line -> name]} {
+        dict lappend missed [lindex $drivers end 0] $name
+    } else {
+        fail "unparsed line in the parasitic annotation report: '$line'"
+    }
+}
+if {$section ne "partial"} {
+    fail "the parasitic annotation report has no [expr {$section eq "" ? "unannotated" : "partially unannotated"}] count"
+}
+set unannotated [dict get $counts none]
+set partial [dict get $counts partial]
+foreach kind {none partial} {
+    set listed [llength [lsearch -all -index 1 $drivers $kind]]
+    if {$listed != [dict get $counts $kind]} {
+        fail "the parasitic annotation report counts [dict get $counts $kind] $kind drivers and lists $listed"
+    }
 }
 puts $result "annotation $unannotated $partial"
 puts "flat_sta: $unannotated drivers without parasitics, $partial partly without"
-if {$unannotated + $partial} {
-    puts [join [lrange [split [string trim $annotation] "\n"] 0 20] "\n"]
+
+# Classify each driver by its loads
+# A driver whose net has no load has nothing to extract, such as an unread input port,
+# an unused macro output or an idle buffer, and is listed by name. A driver with a load
+# and no parasitics, or only part of them, fails in the summary.
+if {$spef ne "none"} {
+    set loadless 0
+    set loaded 0
+    foreach entry $drivers {
+        lassign $entry name kind
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            fail "driver $name of the parasitic annotation report is not in the netlist"
+        }
+        set loads 0
+        set connected [$pin connected_pin_iterator]
+        while {[$connected has_next]} {
+            if {[[$connected next] is_load]} {
+                incr loads
+            }
+        }
+        $connected finish
+        if {$loads} {
+            incr loaded
+            puts $result "unextracted $name $kind $loads"
+            if {[dict exists $missed $name]} {
+                puts "flat_sta: $name drives $loads loads, with no parasitics to [join [dict get $missed $name] {, }]"
+            } else {
+                puts "flat_sta: $name drives $loads loads without parasitics"
+            }
+        } else {
+            incr loadless
+            if {[$pin is_top_level_port]} {
+                set cell port
+            } else {
+                set cell [get_property [$pin instance] ref_name]
+            }
+            puts $result "loadless $name $cell"
+        }
+    }
+    puts $result "classified $loadless $loaded"
+    puts "flat_sta: $loadless of them drive no load, $loaded drive loads"
 }
 
 # Read the mode's constraints with the tree built

@@ -159,6 +159,9 @@ FIELDS = {
     "instances": 3,
     "parasitics": (1, 2),
     "annotation": 2,
+    "loadless": 2,
+    "unextracted": 3,
+    "classified": 2,
     "constraints": 1,
     "derates": 2,
     "released": 1,
@@ -227,11 +230,54 @@ def describe(found, path):
     if blocks and "derates" not in found:
         raise Unparsed(f"{path} has no partition derates")
     extracted = ["none"] not in found["parasitics"]
-    unannotated, partial = (int(number(value, path)) for value in found["annotation"][0])
     problems = []
-    if extracted and unannotated + partial:
-        problems.append(f"{unannotated} drivers without parasitics, {partial} partly without")
-    return extracted, problems
+    if not extracted:
+        return extracted, problems, []
+
+    # Check the classification against the annotation counts
+    unannotated, partial = (int(number(value, path)) for value in found["annotation"][0])
+    if len(found.get("classified", [])) != 1:
+        raise Unparsed(f"{path} has no classified line")
+    loadless, loaded = (int(number(value, path)) for value in found["classified"][0])
+    accepted = found.get("loadless", [])
+    unextracted = found.get("unextracted", [])
+    if len(accepted) != loadless or len(unextracted) != loaded:
+        raise Unparsed(f"{path} classifies {loadless} drivers without a load and {loaded} with loads, "
+                       f"but lists {len(accepted)} and {len(unextracted)}")
+    if loadless + loaded != unannotated + partial:
+        raise Unparsed(f"{path} classifies {loadless + loaded} drivers of the {unannotated + partial} "
+                       "without parasitics or partly without")
+    names = [name for name, _ in accepted] + [name for name, _, _ in unextracted]
+    if len(set(names)) != len(names):
+        raise Unparsed(f"{path} lists a driver twice")
+
+    # Fail the drivers that have a load and lack parasitics
+    if unextracted:
+        named = [f"{name} ({int(number(loads, path))} loads, {'none' if kind == 'none' else 'part'} extracted)"
+                 for name, kind, loads in unextracted]
+        more = f" and {len(named) - 5} more" if len(named) > 5 else ""
+        problems.append(f"{len(named)} drivers with loads lack parasitics: {', '.join(named[:5])}{more}")
+    return extracted, problems, accepted
+
+
+# Name the drivers accepted without a load, grouped by cell
+# Every session of a level reads the same netlists, so one list is printed for all
+# the sessions that agree on it.
+def report_loadless(sessions):
+    lists = {}
+    for mode, corner, accepted in sessions:
+        lists.setdefault(tuple(tuple(fields) for fields in accepted), []).append(f"{mode} {corner}")
+    for accepted, names in lists.items():
+        kinds = {}
+        for driver, cell in accepted:
+            kinds.setdefault(cell, []).append(driver)
+        counts = ", ".join(f"{len(drivers)} {'input ports' if cell == 'port' else cell + ' outputs'}"
+                           for cell, drivers in sorted(kinds.items()))
+        print(f"{', '.join(names)}: {len(accepted)} drivers without parasitics drive no load and are accepted"
+              + (f" ({counts})" if accepted else ""))
+        for cell, drivers in sorted(kinds.items()):
+            for driver in drivers:
+                print(f"  no load: {driver} ({'input port' if cell == 'port' else cell})")
 
 
 # Judge setup and hold of every mode and corner
@@ -241,6 +287,7 @@ def timing(arguments):
     rows = []
     failures = []
     unextracted = False
+    sessions = []
     for mode in arguments.modes:
         for corner in arguments.corners:
             path = f"{arguments.results}/{mode}_{corner}.timing.txt"
@@ -249,7 +296,7 @@ def timing(arguments):
                 for keyword in ("setup", "hold", "unclocked"):
                     if keyword not in found:
                         raise Unparsed(f"{path} has no {keyword} line")
-                extracted, problems = describe(found, path)
+                extracted, problems, accepted = describe(found, path)
                 setup = [number(value, path) for value in found["setup"][0]]
                 hold = [number(value, path) for value in found["hold"][0]]
                 unclocked = int(number(found["unclocked"][0][0], path))
@@ -258,6 +305,8 @@ def timing(arguments):
                 rows.append((mode, corner, None))
                 continue
             unextracted |= not extracted
+            if extracted:
+                sessions.append((mode, corner, accepted))
             if extracted and (setup[0] < 0 or setup[2] > 0):
                 problems.append(f"setup WNS {setup[0]:.1f} ps, TNS {setup[1]:.1f} ps, {setup[2]:.0f} endpoints")
             if extracted and (hold[0] < 0 or hold[2] > 0):
@@ -285,6 +334,7 @@ def timing(arguments):
     for mode, corner, figures in rows:
         for launch, capture, side, slack in figures[3] if figures else []:
             print(f"{mode} {corner}: {side} from {launch} to {capture}, worst slack {slack} ps")
+    report_loadless(sessions)
     return finish(arguments, "flat timing", failures, unextracted)
 
 
@@ -296,23 +346,27 @@ def clocks(arguments):
                for kind in ("tree", "trunk", "insertion", "skew")}
     failures = []
     unextracted = False
+    sessions = []
     print(f"Clock insertion, skew and slew of {arguments.level} (ps, late arrival of the rising edge)")
     for mode in arguments.modes:
         for corner in arguments.corners:
             path = f"{arguments.results}/{mode}_{corner}.clocks.txt"
             try:
                 found = read_result(path, arguments.level, mode, corner, "clocks")
-                extracted, problems = describe(found, path)
+                extracted, problems, accepted = describe(found, path)
                 checks = judge_clocks(found, path, arguments, budgets, problems, extracted)
             except Unparsed as error:
                 failures.append(str(error))
                 print(f"{mode} {corner}: no figures")
                 continue
             unextracted |= not extracted
+            if extracted:
+                sessions.append((mode, corner, accepted))
             for line in checks:
                 print(f"{mode} {corner}: {line}")
             if extracted:
                 failures.extend(f"{mode} {corner}: {problem}" for problem in problems)
+    report_loadless(sessions)
     return finish(arguments, "clock report", failures, unextracted)
 
 

@@ -72,13 +72,21 @@ clock-report-engine-placed: flat-partition
 		--partition lrc_slice $(FLAT_BUDGETS)
 
 # Bad inputs for the flat timing
-# Each case must fail with its own line: a 700 ps core clock, a missing SPEF, an empty
-# library folder and a result that lost its hold line.
+# Each case must fail with its own line: a 700 ps core clock, a missing SPEF, a SPEF
+# that lost the section of a net with loads, an empty library folder, a result that lost
+# its hold line and a result that lost a driver without parasitics.
 FLAT_BAD := $(FLAT)/bad
 FLAT_BAD_ARGS := --level lrc_slice --modes func --corners SS --jobs 1
 
+# Drop the first net section that names an input pin
+FLAT_DROP_LOADED_NET := '/^\*D_NET / {block = $$0 "\n"; inside = 1; loaded = 0; next} \
+	inside {block = block $$0 "\n"; if ($$0 ~ /^\*I [^ ]+ I( |$$)/) loaded = 1; \
+	if ($$0 == "*END") {inside = 0; if (loaded && !dropped) {dropped = 1; print block > "/dev/stderr"} else printf "%s", block} next} \
+	{print}'
+
 flat-sta-bad:
-	@mkdir -p $(FLAT_BAD)/period $(FLAT_BAD)/spef $(FLAT_BAD)/library $(FLAT_BAD)/section $(FLAT_BAD)/empty
+	@mkdir -p $(FLAT_BAD)/period $(FLAT_BAD)/spef $(FLAT_BAD)/loaded $(FLAT_BAD)/library $(FLAT_BAD)/section \
+		$(FLAT_BAD)/driver $(FLAT_BAD)/empty
 	sed 's/-period 1000 /-period 700 /' constraints/lrc_slice.func.sdc > $(FLAT_BAD)/period/lrc_slice.func.sdc
 	@grep -q -- '-period 700 ' $(FLAT_BAD)/period/lrc_slice.func.sdc || { echo "flat-sta-bad: the period was not shortened"; exit 1; }
 	@echo "flat-sta-bad: core clock at 700 ps"
@@ -93,6 +101,15 @@ flat-sta-bad:
 		cat $(FLAT_BAD)/spef/check.log; echo "flat-sta-bad: the check passed without parasitics"; exit 1; fi
 	@cat $(FLAT_BAD)/spef/check.log
 	@grep -q "FAIL parasitics $(FLAT_BAD)/spef/lrc_slice.spef is missing" $(FLAT_BAD)/spef/check.log
+	@echo "flat-sta-bad: a net with loads left out of the SPEF"
+	awk $(FLAT_DROP_LOADED_NET) $(FLAT_SLICE_SPEF) > $(FLAT_BAD)/loaded/lrc_slice.spef 2> $(FLAT_BAD)/loaded/dropped.spef
+	@grep -q '^\*D_NET ' $(FLAT_BAD)/loaded/dropped.spef || { echo "flat-sta-bad: no net section was dropped"; exit 1; }
+	@echo "flat-sta-bad: dropped $$(head -1 $(FLAT_BAD)/loaded/dropped.spef)"
+	@if $(FLAT_SLICE_ENV) FLAT_SPEF=$(FLAT_BAD)/loaded/lrc_slice.spef $(FLAT_RUN) timing $(FLAT_BAD_ARGS) \
+		--sdc 'constraints/lrc_slice.{mode}.sdc' --results $(FLAT_BAD)/loaded > $(FLAT_BAD)/loaded/check.log 2>&1; then \
+		cat $(FLAT_BAD)/loaded/check.log; echo "flat-sta-bad: the check passed a net with loads and no parasitics"; exit 1; fi
+	@cat $(FLAT_BAD)/loaded/check.log
+	@grep -q "^FAIL func SS: 1 drivers with loads lack parasitics: .* none extracted" $(FLAT_BAD)/loaded/check.log
 	@echo "flat-sta-bad: no SS libraries"
 	@if $(FLAT_SLICE_ENV) KIT_COPY=$(FLAT_BAD)/empty $(FLAT_RUN) timing $(FLAT_BAD_ARGS) \
 		--sdc 'constraints/lrc_slice.{mode}.sdc' --results $(FLAT_BAD)/library > $(FLAT_BAD)/library/check.log 2>&1; then \
@@ -107,6 +124,14 @@ flat-sta-bad:
 		cat $(FLAT_BAD)/section/check.log; echo "flat-sta-bad: the check passed a result without hold"; exit 1; fi
 	@cat $(FLAT_BAD)/section/check.log
 	@grep -q "^FAIL .*func_SS.timing.txt has no hold line" $(FLAT_BAD)/section/check.log
+	@echo "flat-sta-bad: result without its driver with loads and no parasitics"
+	@test -s $(FLAT_BAD)/loaded/func_SS.timing.txt
+	grep -v '^unextracted ' $(FLAT_BAD)/loaded/func_SS.timing.txt > $(FLAT_BAD)/driver/func_SS.timing.txt
+	@if $(FLAT_RUN) timing $(FLAT_BAD_ARGS) --sdc unused --no-run --results $(FLAT_BAD)/driver \
+		> $(FLAT_BAD)/driver/check.log 2>&1; then \
+		cat $(FLAT_BAD)/driver/check.log; echo "flat-sta-bad: the check passed a result that lost a driver"; exit 1; fi
+	@cat $(FLAT_BAD)/driver/check.log
+	@grep -q "^FAIL .*func_SS.timing.txt classifies .* but lists" $(FLAT_BAD)/driver/check.log
 	@echo "flat-sta-bad: the check failed on every bad input, as it must"
 
 # Bad inputs for the clock report
