@@ -36,3 +36,21 @@ lrc_slice,setup_slack_ns,0.074172
 lrc_slice,synth_cells,16256
 lrc_slice,timed_endpoints,15271
 lrc_slice,wire_length_um,224905
+lrc_slice_eco,bench_cycles,10353
+lrc_slice_eco,bench_encode_bytes_per_cycle,64
+lrc_slice_eco,bench_lane_fifo_bytes_per_cycle,64
+lrc_slice_eco,bench_rebuild_bytes_per_cycle,64
+lrc_slice_eco,bench_steady_end_ns,10072
+lrc_slice_eco,bench_steady_start_ns,1625
+lrc_slice_eco,cell_area_um2,3018.16
+lrc_slice_eco,core_area_um2,12853.2
+lrc_slice_eco,die_area_um2,13035.3
+lrc_slice_eco,excepted_endpoints,0
+lrc_slice_eco,exceptions,1
+lrc_slice_eco,hold_slack_ns,0.01198
+lrc_slice_eco,period_ns,1
+lrc_slice_eco,power_mw,146.384
+lrc_slice_eco,setup_slack_ns,0.054889
+lrc_slice_eco,synth_cells,16256
+lrc_slice_eco,timed_endpoints,15271
+lrc_slice_eco,wire_length_um,225264
