@@ -112,3 +112,117 @@ ECO_SLICE_SIGNOFF ?= signoff/lrc_slice_eco.toml
 
 signoff-eco-slice: eco-slice
 	signoff run $(ECO_SLICE_SIGNOFF) -j 3 --record
+
+# lrc_engine ECO from its frozen routed database
+# The top places the partition's ECO views and reads the updated Liberty at SS, TT and
+# FF. Each session runs on four threads beside the closure runs.
+.PHONY: eco-engine-views eco-engine-swap eco-engine-repair eco-engine-route eco-engine eco-engine-remap-case
+.PHONY: eco-withdrawn-engine signoff-eco-engine
+
+ECO_ENGINE ?= build/lrc_engine_eco
+ECO_ENGINE_FROZEN ?= $(ENGINE_BUILD)/final/lrc_engine.odb
+ECO_ENGINE_VIEWS ?= $(ECO_ENGINE)/views
+ECO_ENGINE_LIBS ?= $(ECO_ENGINE)/lib
+ECO_ENGINE_THREADS := 4
+ECO_SLICE_FINAL := $(ECO_SLICE)/final/lrc_slice.odb
+ECO_ENGINE_VIEW_ENV = ENGINE_BUILD=$(ECO_ENGINE_VIEWS:/views=) ENGINE_LIBS=$(ECO_ENGINE_LIBS) ENGINE_PLATFORM=$(KIT_UPDATE) \
+	ENGINE_THREADS=$(ECO_ENGINE_THREADS) ENGINE_SLICE_ODB=$(ECO_SLICE_FINAL)
+ECO_ENGINE_ENV = $(ECO_ENGINE_VIEW_ENV) KIT_UPDATE=$(KIT_UPDATE) STAGE_DIR=$(@D) ECO_SLICE_LEF=$(ECO_ENGINE_VIEWS)/lrc_slice.lef
+ECO_ENGINE_SLICE_LIBS := $(foreach corner,SS TT FF,$(ECO_ENGINE_VIEWS)/lrc_slice_$(corner).lib)
+ECO_ENGINE_SESSION := flow/engine/session.tcl flow/engine/tree.tcl flow/engine/engine_kit.tcl flow/common/figures.tcl \
+	flow/common/checks.tcl constraints/lrc_engine.func.sdc constraints/lrc_engine.shift.sdc $(ECO_ENGINE_SLICE_LIBS) \
+	$(ECO_ENGINE_LIBS)/.done $(KIT_UPDATE)/report.txt
+ECO_ENGINE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_UPDATE)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef $(ECO_ENGINE_VIEWS)/lrc_slice.lef
+
+eco-engine-views: $(ECO_ENGINE_VIEWS)/lrc_slice.lef $(ECO_ENGINE_SLICE_LIBS)
+eco-engine-swap: $(ECO_ENGINE)/swap/lrc_engine.odb
+eco-engine-repair: $(ECO_ENGINE)/repair/lrc_engine.odb
+eco-engine-route: $(ECO_ENGINE)/route/lrc_engine.odb
+eco-engine: $(ECO_ENGINE)/final/lrc_engine.odb $(ECO_ENGINE)/final/lrc_engine.gds
+
+# Updated Liberty of the cells beside the kit's RAM views
+$(ECO_ENGINE_LIBS)/.done: $(KIT_UPDATE)/report.txt
+	@mkdir -p $(@D)
+	for lib in $(KIT_UPDATE)/lib/*.lib; do ln -sf $$(realpath $$lib) $(@D)/; done
+	for macro in fakeram_256x128 fakeram_256x64 fakeregfile_64x64; do cp $(KIT)/lib/NLDM/$$macro.lib $(@D)/; done
+	touch $@
+
+# Partition's ECO abstract and timing views, one session each
+$(ECO_ENGINE_VIEWS)/lrc_slice.lef: $(ECO_SLICE_FINAL) flow/engine/abstract.tcl
+	@mkdir -p $(@D)
+	env $(ECO_ENGINE_VIEW_ENV) $(OPENROAD) -threads $(ECO_ENGINE_THREADS) -log $(@D)/abstract.log flow/engine/abstract.tcl
+
+$(ECO_ENGINE_SLICE_LIBS): $(ECO_ENGINE_VIEWS)/lrc_slice_%.lib: $(ECO_SLICE_FINAL) flow/engine/timing_view.tcl \
+		flow/engine/bus_liberty.py constraints/lrc_slice.func.sdc $(ECO_ENGINE_LIBS)/.done
+	@mkdir -p $(@D)
+	env $(ECO_ENGINE_VIEW_ENV) ENGINE_CORNER=$* $(OPENROAD) -threads $(ECO_ENGINE_THREADS) -log $(@D)/$*.log \
+		flow/engine/timing_view.tcl
+
+# Copy the frozen database and netlist, so that closure may rebuild them while the ECO runs
+$(ECO_ENGINE)/start/lrc_engine.odb: $(ECO_ENGINE_FROZEN)
+	@mkdir -p $(@D)
+	cp $(basename $<).v $(@D)/lrc_engine.v
+	cp $< $@.partial
+	mv $@.partial $@
+	sha256sum $@ $(@D)/lrc_engine.v | tee $(@D)/sha256.txt
+
+# Swap the withdrawn cells in place or remap them, and extract the frozen wires with the updated rules
+$(ECO_ENGINE)/swap/lrc_engine.odb: $(ECO_ENGINE)/start/lrc_engine.odb flow/eco/engine_swap.tcl $(KIT_UPDATE)/report.txt \
+		$(ECO_ENGINE_VIEWS)/lrc_slice.lef
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_swap.tcl
+	@cat $(@D)/report.txt
+
+# Repair every corner and mode around the frozen cells, legalize and route the changed nets globally
+$(ECO_ENGINE)/repair/lrc_engine.odb: $(ECO_ENGINE)/swap/lrc_engine.odb flow/eco/engine_repair.tcl $(ECO_ENGINE_SESSION)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< ECO_SPEF=$(ECO_ENGINE)/swap/lrc_engine.spef \
+		ECO_SWAPPED=$(ECO_ENGINE)/swap/swapped.txt $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_repair.tcl
+	@cat $(@D)/report.txt
+
+# Route the changed nets in detail
+$(ECO_ENGINE)/route/lrc_engine.odb: $(ECO_ENGINE)/repair/lrc_engine.odb flow/eco/engine_route.tcl $(ECO_ENGINE_SESSION)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< ECO_REROUTED=$(ECO_ENGINE)/repair/rerouted.txt \
+		$(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_route.tcl
+	@cat $(@D)/report.txt
+
+# Fill, write the final views and extract them with the updated rules
+$(ECO_ENGINE)/final/lrc_engine.odb: $(ECO_ENGINE)/route/lrc_engine.odb flow/eco/engine_final.tcl $(ECO_ENGINE_SESSION)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_final.tcl
+	@cat $(@D)/report.txt
+
+# Stream the ECO layout with the updated cell abstracts and the partition's ECO layout
+$(ECO_ENGINE)/final/lrc_engine.gds: $(ECO_ENGINE)/final/lrc_engine.odb flow/common/stream_gds.py $(ECO_SLICE)/final/lrc_slice.gds
+	$(RUN_STAGE) $(ECO_ENGINE)/gds env $(PYTHON_EXE) flow/common/stream_gds.py $(ECO_ENGINE)/final/lrc_engine.def $@ \
+		--technology $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(ECO_ENGINE_LEFS)) \
+		$(addprefix --cells ,$(ENGINE_CELL_GDS) $(ECO_SLICE)/final/lrc_slice.gds) --allow-empty 'fake.*'
+	@tail -n 1 $(ECO_ENGINE)/gds/gds.log
+
+# Remap of every withdrawn function on a doctored start
+# The case replaces kept cells of the frozen database by withdrawn cells of the same
+# function, then runs the swap stage on it, so that equivalence with the frozen
+# netlist proves each remap.
+ECO_ENGINE_CASE := $(ECO_ENGINE)/remap_case
+
+eco-engine-remap-case: $(ECO_ENGINE_CASE)/swap/lrc_engine.odb
+
+$(ECO_ENGINE_CASE)/frozen/lrc_engine.odb: $(ECO_ENGINE)/start/lrc_engine.odb flow/eco/engine_remap_case.tcl
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< $(OPENROAD) -threads $(ECO_ENGINE_THREADS) \
+		flow/eco/engine_remap_case.tcl
+	cp $(ECO_ENGINE)/start/lrc_engine.v $(@D)/lrc_engine.v
+
+$(ECO_ENGINE_CASE)/swap/lrc_engine.odb: $(ECO_ENGINE_CASE)/frozen/lrc_engine.odb flow/eco/engine_swap.tcl \
+		$(ECO_ENGINE_VIEWS)/lrc_slice.lef
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_swap.tcl
+	@cat $(@D)/report.txt
+
+# Project checks on the ECO database
+eco-withdrawn-engine:
+	@mkdir -p $(ECO_ENGINE)/withdrawn
+	set -o pipefail; $(PYTHON) scripts/withdrawn_cells.py $(ECO_ENGINE)/final/lrc_engine.v --top lrc_engine \
+		--liberty $(ECO_ENGINE_VIEWS)/lrc_slice_TT.lib --require-none | tee $(ECO_ENGINE)/withdrawn/withdrawn_engine.txt
+
+# Sign-off of the ECO database
+ECO_ENGINE_SIGNOFF ?= signoff/lrc_engine_eco.toml
+
+signoff-eco-engine: eco-engine
+	signoff run $(ECO_ENGINE_SIGNOFF) -j 3 --record

@@ -1,0 +1,81 @@
+# lrc_engine ECO detailed route of the changed nets
+
+source flow/engine/session.tcl
+source flow/common/figures.tcl
+set corners {SS TT FF}
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+open_stage $::env(STAGE_INPUT)
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+    error "$::env(STAGE_INPUT) holds no global routes"
+}
+
+# Route the changed nets in detail
+# The router can stop on DRT-1231, a pin without an access point, also on a net
+# that the ECO left alone. Every net on that pin's cell then loses its wires and
+# the route starts again, up to three times.
+proc route_changed_nets {stage_dir} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 5 -verbose 1} message]} {
+            return [expr {$attempt - 1}]
+        }
+        if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name]} {
+            error "eco: detailed route stopped: $message"
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: detailed route stopped on $inst_name, which is not in the database"
+        }
+        set dropped 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr dropped
+            }
+        }
+        puts "eco: DRT-1231 at [$inst getName], $dropped of its nets lose their wires, route again"
+    }
+    error "eco: detailed route still stops on DRT-1231 after three attempts"
+}
+
+set retries [route_changed_nets $stage_dir]
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations violations left after $retries retries"
+
+# Check that every changed net now has wires
+set channel [open $::env(ECO_REROUTED)]
+set unrouted {}
+foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted $name
+    }
+}
+close $channel
+if {[llength $unrouted]} {
+    error "[llength $unrouted] changed nets are still unrouted, first [lindex $unrouted 0]"
+}
+
+# Write the checkpoint before extraction, which drops the router's patches
+write_db $stage_dir/lrc_engine.odb
+
+# Report the routed wires, extracted with the updated rules
+read_routed_wires $stage_dir/lrc_engine.spef
+set report [open $stage_dir/report.txt w]
+puts $report "$violations routing violations after $retries retries on DRT-1231"
+write_stage_figures $report
+close $report
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $stage_dir/timing.rpt
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $stage_dir/timing.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $stage_dir/timing.rpt
+puts "eco: checkpoint written to $stage_dir/lrc_engine.odb"
