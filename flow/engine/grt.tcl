@@ -42,6 +42,12 @@ if {$trunk + 16.6 - 9.1 <= $trunk_budget - 3.0} {
     puts [format "grt: partition trunk at %.1f ps at SS, left as it is" $trunk]
 }
 
+# Let the clock nets above the leaves take M4 to M7
+# Held to M6 and M7 (r12's tree stage), their global route had not finished its first pass
+# after 80 minutes, since the channels' M6 and M7 also carry the partitions' buses; on M4
+# to M7 it took 2 minutes.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # Leave a quarter of each lower layer's tracks to the detailed router
 # Over the partitions only M6 and M7 are free, and the fill buses of the east
 # partitions cross the west ones on M6 to the vertical channel. With a quarter
@@ -54,8 +60,10 @@ set_global_routing_layer_adjustment M6-M7 0.05
 # The route keeps the guides of congestion that it can't remove. Overflow of a
 # few tracks on an edge is left to the detailed router, which has the tracks
 # that the adjustment holds back; more stops the stage after its report.
+# The router's timing-driven rounds, which estimate parasitics again and again,
+# are switched off: the repairs below work on the routes' own estimate.
 set edge_limit 5
-lassign [route_globally [list -congestion_report_file $build/congestion.rpt -verbose -allow_congestion -congestion_iterations 20]] \
+lassign [route_globally [list -congestion_report_file $build/congestion.rpt -verbose -allow_congestion -congestion_iterations 20 -critical_nets_percentage 0]] \
     edge_overflow overflow
 puts "grt: overflow $overflow after the first route, at most $edge_overflow on an edge"
 # Keep the first route, so that repair can start again without it
