@@ -93,6 +93,7 @@ ci-engine-early:
 -include flow/common/flat_sta.mk
 -include flow/common/withdrawn.mk
 include flow/eco/eco.mk
+include flow/common/views.mk
 
 # Full sign-off of both levels with the project's own checks
 # Every level is rebuilt from its sources to GDS first. The command's verdicts and
