@@ -44,29 +44,6 @@ write_slew_violations $report
 set before [net_pins]
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
-
-# Rebuild the scan enable's buffer tree
-# Repair by slew strung scan_en's 212 buffers into chains across the die, up to 3.3 ns from
-# the pin (r12 at global route: shift setup -1539.7 ps at SS against the 45% input budget).
-# The chain goes, and the repair below builds a tree of at most 40 loads a buffer.
-set scan_buffers {}
-set pending [list [[$block findBTerm scan_en] getNet]]
-while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
-            lappend scan_buffers [$inst getName]
-            lappend pending [[$inst findITerm Y] getNet]
-        }
-    }
-}
-puts "eco: [llength $scan_buffers] buffers on the scan enable's tree removed"
-if {[llength $scan_buffers]} {
-    remove_buffers {*}$scan_buffers
-}
-set_max_fanout 40 [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_design -slew_margin 10 -cap_margin 10
