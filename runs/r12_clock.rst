@@ -99,3 +99,45 @@ On r11's placement, before repair, the estimate at SS gave:
 The last row puts the partitions' sinks (their own tree: 197.1 to 256.1 ps
 at SS) at 386.4 to 445.4 ps, so the flat estimate spans 94.6 ps at SS and
 91.6 ps at FF before the trunk's finer steps.
+
+Routed result
+=============
+
+The run on r12's own placement (``r12_full_pass.rst``) gave, extracted after
+detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS
+     - r11
+     - r12
+   * - core flops, global route estimate
+     - 354.7 to 443.7 ps
+     - 414.9 to 504.2 ps
+   * - core flops, extracted
+     - 361.7 to 490.4 ps
+     - 387.3 to 480.6 ps
+   * - late end, extracted against estimate
+     - +46.7 ps
+     - -23.6 ps
+   * - trunk, extracted
+     - 156.0 to 158.5 ps
+     - 177.3 to 177.5 ps
+   * - flat core span (stage figures plus the partition's tree)
+     - 144.4 ps (clock report)
+     - 106.1 ps
+   * - hold at FF
+     - -46.8 ps, 1,353 endpoints
+     - -2.4 ps, TNS -11.9 ps
+   * - router violations
+     - 550 (531 Rect Only)
+     - 0
+
+The upper clock nets were held to M6 and M7 first, and global route had not
+finished its first pass after 80 minutes, since the channels' M6 and M7 also
+carry the partitions' buses; the global route stage now lets them take M4
+to M7 (2 minutes). The trunk's trim before global route took it to 197.1 ps
+at placement and 204.3 ps at global route, but it routed at 177.4 ps, so the
+partitions' sinks came out early and the flat span misses 100 ps by about
+6 ps at SS. At FF the span is 81.7 ps.

@@ -11,39 +11,44 @@ four times in the top `lrc_engine` (ingress, descriptor queue, generator
 table, repair solver, scheduler, egress, completions and an AXI4-Lite
 register block).
 
-![lrc_slice routed, run r10](runs/img/r10_lrc_slice_final.png)
+![lrc_engine routed, run r12](runs/img/r12_lrc_engine_routed.png)
 
-The partition after detailed route and fill (run r10): sixteen register-file
-macros in two rows of four mirrored pairs, the lane FIFO and the
-multiply-accumulate array between them.
+The top after detailed route (run r12): the four partitions, the two RAMs in
+the west strip, the egress buffer in the east strip, the M9 power straps,
+and the clock tree in dark red, its regional drivers and buffers marked.
 
 ## Status
 
-The design is not signed off. The partition `lrc_slice` is routed, streamed
-to GDS and passes the whole sign-off (`SIGNOFF PASS`, runs r07, r10 and
-r11, the last two on the RTL of commit 467e7b2). The top `lrc_engine` is
-routed and streamed to GDS (run r11), and its whole sign-off run ends
-`SIGNOFF FAIL`. Its detailed route leaves 550 router violations, and the
-double-width rule of its upper clock nets breaks the kit's width rules, the
-routed clock misses the flat skew budget, so hold fails at FF on the paths
-from the partitions, the drop at the bumps is 6.2% against the top's share
-of 2.2%, and lvs finds n-wells without a tap (see Sign-off). Each row names the run that gave its figure.
+The design is not signed off. The partition `lrc_slice` passes the whole
+sign-off (`SIGNOFF PASS`, runs r07, r10 and r11, the last two on the RTL of
+commit 467e7b2), and so does its kit-update ECO (run e1, `SIGNOFF PASS`, 29
+checks). The top `lrc_engine` was rebuilt in run r12 with regional clock
+trees, a grid laid for the partitions' current, the partitions' tap cell and
+a synthesis that keeps register names. Its detailed route ends with 0 router
+violations (r11: 550), hold at FF misses by 2.4 ps (r11: 46.8 ps), and the
+routed clock no longer runs late against its estimate; the flat core span
+from the stage's figures is 106.1 ps at SS against 100 ps, because the
+trunk routed 20 ps under its budget. The repair stage on the routed wires
+stopped in r12 (see Open items), so r12's final database is filled from the
+detailed route, as in r11; its whole sign-off is recorded in
+runs/r12_full_pass.rst where it finished. Each row names the run that gave
+its figure.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz, SS with 5% OCV and 30 ps uncertainty | lrc_slice +74.2 ps setup, +11.8 ps hold at every mode and corner in sign-off; lrc_engine -27.1 ps setup at SS (15 endpoints) and -46.8 ps hold at FF (1,353 endpoints) in sign-off, -50.5 ps hold at FF flat across the partitions (`make flat-sta-engine`) | r11 |
-| Control clock 500 MHz, edge-aligned 2:1 | lrc_engine: control tree 335.5 to 344.5 ps at SS, routed and extracted | r11 |
+| Core clock 1.0 GHz, SS with 5% OCV and 30 ps uncertainty | lrc_slice +74.2 ps setup, +11.8 ps hold at every mode and corner in sign-off (r11); lrc_engine after detailed route, extracted: -43.2 ps setup at SS (TNS -5,357.6 ps, from the input `m_axis_tready`), hold -8.6 ps at SS and -2.4 ps at FF (r11: -46.8 ps at FF over 1,353 endpoints) | r11, r12 |
+| Control clock 500 MHz, edge-aligned 2:1 | lrc_engine: control tree 312.1 to 328.3 ps at SS, routed and extracted | r12 |
 | Encode and rebuild throughput 64 bytes per cycle | 64.000 and 64.000 | sign-off bench, r11 |
 | Partition's own tree at most 300 ps | 250.6 ps from the clock pin at SS, skew 59.1 ps | `make clock-report-slice`, r11 |
-| Top trunk at most 200 ps, core at most 590 ps flat (aim 550), core skew at most 100 ps flat, control at most 350 ps | trunk 156.2 to 158.7 ps; core sinks 346.0 to 490.4 ps flat at SS with the partitions' flops and the macro pins, skew 144.4 ps, missed (about 84 ps at global route with estimates); control 344.5 ps | `make clock-report-engine`, r11 |
+| Top trunk at most 200 ps, core at most 590 ps flat (aim 550), core skew at most 100 ps flat, control at most 350 ps | r12 after detailed route, extracted: trunk 177.3 to 177.5 ps; top's core flops 387.3 to 480.6 ps at SS; with the partition's own tree (197.1 to 256.1 ps) the flat core span is 374.5 to 480.6 ps at SS (106.1 ps, missed) and 225.7 to 307.4 ps at FF (81.7 ps), sums of the stage's and the partition's figures; control 328.3 ps. r11's clock report: skew 144.4 ps | r12 detailed route, r11 `make clock-report-engine` |
 | Port registers within 50 ps of their mean clock arrival | lrc_slice 19.9 ps; lrc_engine 70.7 ps at SS, 297 of 1,865 port registers over | r11 sign-off |
 | Clock-pin slew at most 60 ps at TT | lrc_slice 27.6 ps; lrc_engine within the limit in sign-off (33.1 ps at SS and FF in the flow) | r11 sign-off |
 | SLVT at most 25% of cells per level | lrc_slice 1.7%; lrc_engine 5.1% | r11 |
 | Partition utilization 54% | 53.1% final | r11 |
 | Channels between partitions at most 12 um | 11.72 um vertical, 11.88 um horizontal | r11 |
-| Static IR drop 3% per rail (0.8% partition, 2.2% top) | lrc_slice 0.61% (4.26 mV on VSS, 0.58% on VDD); lrc_engine 5.83% on VDD and 6.21% on VSS from the bumps, missed | r11 sign-off |
+| Static IR drop 3% per rail (0.8% partition, 2.2% top) | lrc_slice 0.61% (4.26 mV on VSS, 0.58% on VDD); lrc_engine 5.83% on VDD and 6.21% on VSS from the bumps in r11's sign-off, missed; r12's grid on its floorplan, by the project's estimate (`flow/engine/ir.tcl` method with r11's powers): 2.19% and 2.09% | r11 sign-off, r12 estimate |
 | Power | lrc_slice 146.2 mW at TT in the workload | r11 sign-off |
-| Cells: 25,000 per partition, top about 34,000 | lrc_slice 16,256 synthesized, 23,402 placed with the tree and hold buffers; lrc_engine 42,095 synthesized without clock gates, 53,348 final | r11 |
+| Cells: 25,000 per partition, top about 34,000 | lrc_slice 16,256 synthesized, 23,402 placed with the tree and hold buffers (r11); lrc_engine 44,344 synthesized, 55,876 after detailed route (r12) | r11, r12 |
 | Mutants: 26 of 30, 14 of 20 in control logic | lrc_slice 83.3% and 95.0% by the design's own bench; lrc_engine 29 of 30 and 19 of 20 (two survivors listed under Open items) | r12, signoff run --only mutants |
 | Coverage: 90% of lines and branches | lrc_slice 100% and 100%; lrc_engine 100% and 100% | r11 sign-off |
 
@@ -117,36 +122,35 @@ files.
 | withdrawn | 8 ICGx1, no AOI or OAI | none |
 | xcheck | PASS | (one check of the RTL) |
 
-`signoff/pending` holds the misses, each with its figure: the top's failing
-and open classes of r11.
+`signoff/pending` holds the misses, each with its figure.
 
-Open items of the first full pass:
+Open items:
 
-- The top's repair stage on the routed wires stopped on DRT-1231 in r11
-  (a pin without an access point on a net it had not touched), so the
-  final database is filled from the detailed route and carries its 63 slew
-  misses, 15 setup endpoints and the router's 550 violations. The stage
-  must drop the wires of such nets and route them again.
-- The double-width rule on the top's upper clock nets breaks the kit's
-  width rules (M4.W.3 to M7.W.3: no wire at an even multiple of the minimum
-  width) and gives the router's `Rect Only` violations; the rule must change
-  before the tree is judged again.
-- The top's routed clock is later than its global-route estimate at its
-  late end, so the flat core skew is 144.4 ps at SS against 100 ps, port
-  registers sit up to 70.7 ps from their mean, and hold fails at FF on the
-  paths from the partitions. The double-width rule that the tree's timing
-  needs is what leaves the router's `Rect Only` violations; a trial without
-  it (r10) routed cleanly but left a tree with about 125 ps of skew.
-- The top's drop from its bumps is 5.83% on VDD and 6.21% on VSS, nearly
-  three times its share; the partitions draw 146.2 mW each through the M6
-  straps that cross them.
-- Sign-off's lvs check finds 1,532 n-wells with no tap. The five that it
-  names lie at x 251.37 um inside u_slice1, beside a register file, where
-  the partition's own lvs check passes; the cause is not yet found.
-- Two leaf clock buffers of the top drive nothing (`clkbuf_leaf_337_clk_core`,
-  `clkbuf_leaf_342_clk_core`), and flat-sta-engine counts them, the four
-  unread address bits and the RAMs' unused outputs as drivers without
-  parasitics, although none of them has a load.
+- The flat core skew at SS. Run r12's routed trunk came out at 177.4 ps,
+  20 ps under its 200 ps budget and 27 ps under its global-route estimate,
+  so the partitions' sinks arrive early and the flat span is 106.1 ps at
+  SS (81.7 ps at FF). The trunk must be balanced on its routed figure, in
+  the repair on the routed wires or by an estimate that matches it.
+- The repair on the routed wires (`flow/engine/eco.tcl`) did not run in
+  r12: removing scan_en's chained buffers inside the incremental global
+  route stopped it with GRT-0703, and that step has been taken out again.
+  Its retry on DRT-1231 has not been exercised on a routed top (a trial on
+  r11's database was stopped in its second routing round for memory).
+- Shift mode misses setup by 1709.2 ps at SS in r12: repair by slew strings
+  scan_en's 212 buffers into chains across the die (up to 3.3 ns from the
+  pin). On the global-route database a tree of at most 40 loads a buffer
+  gave +1773 ps; it must be built where scan_en is first buffered.
+- Setup at SS misses by 43.2 ps after detailed route in r12, on the input
+  `m_axis_tready` to the egress data registers, whose path carries a hold
+  buffer at the pin.
+- The top's static drop: r12's grid gives 2.19% on VDD and 2.09% on VSS by
+  the project's estimate on r12's floorplan with r11's powers, against
+  2.2%. The drop analysis draws a partition's whole current into its pins
+  along its centre row, and the grid is laid for that.
+- The top's ECO for the kit update is written (flow/eco/engine_*.tcl) and
+  its swap and remap are proved by sign-off's equiv on a doctored copy of
+  r11; the top's own netlist holds no withdrawn cell. Its repair, route and
+  sign-off have not run.
 - Two mutants survive the top's bench (`signoff run --only mutants`, run
   r12: 29 of 30 and 19 of 20). One bit of one product term inverted in a
   partition's multiply array (`lrc_mac_array`, line 41) flips that product
@@ -166,13 +170,17 @@ Open items of the first full pass:
   registered, so no view arc passes a register file.
 - An access that meets a core reset after the core carried it out answers
   SLVERR although a table write may have taken effect (R2).
-- The top's synthesis leaves 1,371 registers with generated names, the
-  solver's cells among them, so sign-off's rtl check finds no partner for
-  them and fails (r11); equiv of the final with the synthesized netlist
-  passes.
-- The top's worst setup path in func mode runs from a lockup latch to a
-  scan input (`scan_lockup_0/Q` to `cross_addr[5]_reg/SI`), which sign-off
-  times although scan_en is held at 0.
+
+Mended in the flow since r11, each shown on the runs named: the top's lvs
+wells (the top now uses the partitions' tap cell; on a copy of r11's layout
+the wells item passes, r12_lvs.rst), the top's rtl check (synthesis keeps
+register names and polarity; rtl and equiv pass on r12's synthesized
+netlist), the router's Rect Only violations and the deck's width rules on
+clock nets (a double-spacing rule at the minimum width; r12's detailed
+route ends with 0 violations), the lockup latch's setup path (the latch
+stands beside the flop it feeds), idle clock buffers (removed in the tree
+stage), and the load-less drivers that flat timing counted (now named and
+accepted; a loaded driver without parasitics still fails).
 
 ## Layout of the repository
 
