@@ -63,7 +63,7 @@ at both levels. The model self-test is
      - At 4.4 W/mm2 over a partition, scaling a reference point of 1.3% at 1.6 W/mm2 with 50 um bumps puts the top's drop near 3.6% at a 50 um pitch, above its 2.0% share and above the whole 3%.
      - serious
      - The split is 0.8% in a partition and 2.2% in the top, with bumps of each rail at 38 um or less fed along wide M8 and M9 straps. The bump map is in the integration notes and is the sign-off's source list.
-     - sign-off ir check: the partition drops 0.61% against 0.8% (runs r07, r10 and r11); the top drops 5.83% on VDD and 6.21% on VSS from its bumps against 2.2%, missed (run r11).
+     - sign-off ir check: the partition drops 0.61% against 0.8% (runs r07, r10 and r11); the top drops 5.83% on VDD and 6.21% on VSS from its bumps against 2.2%, missed (run r11); with r12's grid the project's estimate gives 2.19% and 2.09% (sign-off of r12: see runs/r12_full_pass.rst).
    * - R9
      - A beat counter reset by an early TLAST would make the next shard read word 0 while its previous write is still pending.
      - minor
@@ -73,7 +73,7 @@ at both levels. The model self-test is
      - Chains that pass from control-clock flip-flops, at most 350 ps of insertion, into core-clock flip-flops, about 550 ps, see about 200 ps of hold skew in shift mode.
      - minor
      - Each chain runs through the core flip-flops first, the partitions next and the control flip-flops last, with a lockup latch at each change of clock.
-     - shift-mode hold in the top's sign-off -46.8 ps at FF and -15.0 ps at TT, missed (run r11, the same partition-to-top paths as in func mode); the scan shift simulation as for R5.
+     - shift-mode hold in the top's sign-off -46.8 ps at FF and -15.0 ps at TT, missed (run r11, the same partition-to-top paths as in func mode); after r12's detailed route -10.0 ps at SS and -2.9 ps at FF in shift mode, and shift setup misses by 1709.2 ps at SS on scan_en's chained buffers (open); the scan shift simulation as for R5.
    * - R11
      - The plan called read-first the reference's convention, but the default of the Migen and LiteX memory ports is WRITE_FIRST.
      - minor
@@ -98,7 +98,7 @@ at both levels. The model self-test is
      - The pivot fan-out, one GF(2^8) multiply and the XOR of a solver sweep come to about 0.87 to 0.95 ns at the slow corner in RVT, tight against 1 ns.
      - minor
      - The solver is built in LVT. The RTL adds a register after the pivot-row select that holds the pivot element times x^0 to x^7, so a sweep cycle is one AND-XOR multiply and the add.
-     - placed timing of the top at the slow corner (runs r02 and r04, +50.1 and +61.8 ps; the solver is not on the worst paths). Routed and extracted (run r10, before the repair on the routed wires) the worst setup paths run from the drain edge's valid register to the egress buffer's enables, not through the solver; in run r11's sign-off the worst runs from a lockup latch to a scan input.
+     - placed timing of the top at the slow corner (runs r02 and r04, +50.1 and +61.8 ps; the solver is not on the worst paths). Routed and extracted (run r10, before the repair on the routed wires) the worst setup paths run from the drain edge's valid register to the egress buffer's enables, not through the solver; in run r11's sign-off the worst runs from a lockup latch to a scan input; after r12's detailed route the worst (-43.2 ps) runs from the input m_axis_tready to the egress data registers, the lockup latches standing beside the flops they feed.
    * - S1
      - An extra shard, a duplicated first shard or an error early in a first shard could leave the engine pairing later stripes with the wrong descriptors.
      - serious

@@ -255,7 +255,7 @@ derives the split and the bump pitch that the top's share needs.
      - 0.61% (4.26 mV) at 146.2 mW, sign-off of runs r10 and r11
    * - lrc_engine
      - 2.2%
-     - 5.83% on VDD and 6.21% on VSS (43.5 mV), missed, sign-off of run r11. Estimate of run r12 on r11's placement with the new grid: 2.26% on VDD and 2.17% on VSS
+     - 2.12% on VDD and 2.07% on VSS at 641 mW, sign-off of run r12 (r11: 5.83% and 6.21%, missed)
 
 Bump map
 --------

@@ -114,6 +114,38 @@ trees 248.6 ps against 300 and the control tree 328.3 ps against 350 hold.
 The 80 drivers without parasitics drive no load and are accepted (76 RAM
 outputs, 4 input ports); the idle leaf buffers of r11 are gone.
 
+Sign-off of the final database
+==============================
+
+``signoff run signoff/lrc_engine.toml -j 10 --record`` on the final files:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 26 pins over; worst place5649/A 0.4849 ns (at most 0.32)
+   OPEN  slack        32 of 42 items passed
+           fail setup/func/SS: -0.044215 ns, m_axis_tready to m_axis_tdata[329]_reg/D; 307 of 26572 endpoints miss
+           fail hold/func/SS: -0.008626 ns ... 5 of 26572 endpoints miss
+           fail hold/func/FF: -0.002393 ns ... 7 of 26572 endpoints miss
+           fail setup/shift/SS: -1.7084 ns, scan_en to u_egress.data_q[4][473]_reg/SE; 4385 of 39367 endpoints miss
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row lrc_engine:lvs: remove the row
+   FAIL  routing      6 of 7 items passed      (the same: only its pending row)
+   FAIL  clocks       16 of 17 items passed    (the same)
+   FAIL  rtl          6 of 7 items passed      (the same)
+   FAIL  ir           2 of 3 items passed      (the same; 2.12% on VDD, 2.07% on VSS at 641 mW)
+
+Every other check that had finished when this record was written passed
+(lock, design, size, placement, structure, bench, grid, crossings,
+coverage, parasitics, corners, macros, gatesim, exceptions, constrained,
+sdc, power). The rows of lvs, routing, clocks, rtl and ir are removed from
+``signoff/pending``. The own checks on the final files: scan-flush PASS (8
+chains of 2,842 to 2,848 stages, 22,775 flops), metrics PASS (SLVT 4.5%),
+withdrawn none, clock-report FAIL (skew 113.6 ps at SS, above) and flat-sta
+FAIL (func setup -27.2 ps at SS, hold -8.6 ps at SS and -5.3 ps at FF, shift
+setup -1838.8 ps at SS).
+
 Open after this stage
 =====================
 
