@@ -11,8 +11,9 @@ specification, the clock insertion cap included, must hold under the new
 capacitance. The frozen RTL and flow scripts stay as they are, so make still
 rebuilds the frozen databases from the installed kit.
 
-This section covers the partition ``lrc_slice``. The top's ECO places the
-partition's ECO views and is described once it has been run.
+The partition ``lrc_slice`` has been carried through its ECO and signed
+off. The top's ECO places the partition's ECO views; its stages are written
+and its swap is proved, and it has not been run through.
 
 Updated kit
 ===========
@@ -240,6 +241,26 @@ then also listed the added buffers, which the check does not count as
 changes. With only the eight clock gates listed, ``--only frozen`` passed
 (17 cells added, 8 resized and moved, none removed). The ``record`` check
 failed because ``runs/signoff.csv`` has no row for ``lrc_slice_eco`` yet.
-The ``signoff-eco-slice`` target runs the configuration with ``--record``
-to add that row. The whole configuration has not yet passed in a single
-run.
+``make signoff-eco-slice`` then ran the whole configuration with
+``--record`` on the same database: SIGNOFF PASS, 29 checks, with the row of
+``lrc_slice_eco`` added to ``runs/signoff.csv``.
+
+Top ECO
+=======
+
+The top's frozen netlist holds no withdrawn cell: every AOI and OAI cell of
+r11's final netlist and of r12's synthesis is an x1 drive or larger, and the
+top has no clock gate (``make withdrawn-engine``, r12: none among 61,102 leaf
+instances). The top's ECO therefore has nothing to swap. It still has to
+absorb the +8% capacitance and place the partition's ECO views.
+
+The stages are written in ``flow/eco/`` (``engine_swap.tcl``,
+``engine_repair.tcl``, ``engine_route.tcl``, ``engine_final.tcl``) with
+``signoff/lrc_engine_eco.toml``. The swap and remap were exercised on a
+copy of r11's top in which 47 kept cells were replaced by withdrawn ones of
+the same function: 9 were resized in place and 38 remapped onto kept cells,
+and sign-off's equiv of the result against the frozen netlist passes. A
+first remap left a cell's output unconnected, and equiv failed on it (316
+registers differ). The repair, route and final stages and the ECO
+sign-off of the top have not run; their frozen start is r12's final
+database once the top's closure is signed off.
