@@ -145,8 +145,13 @@ Every other check passed (lock, design, size, placement, structure, bench,
 grid, crossings, coverage, parasitics, corners, macros, gatesim,
 exceptions, constrained, sdc, power, mutants, levels, goals); the run took
 23 minutes. The six checks that failed did so only on their own pending
-rows, which are removed from ``signoff/pending``. The run has not been
-repeated with the new rows. The own checks on the final files: scan-flush PASS (8
+rows, which are removed from ``signoff/pending``. A second whole run on
+the same files with the new rows (``signoff run -j 10 --out`` a scratch
+folder, 22 minutes) gives:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lrc_engine (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults The own checks on the final files: scan-flush PASS (8
 chains of 2,842 to 2,848 stages, 22,775 flops), metrics PASS (SLVT 4.5%),
 withdrawn none, clock-report FAIL (skew 113.6 ps at SS, above) and flat-sta
 FAIL (func setup -27.2 ps at SS, hold -8.6 ps at SS and -5.3 ps at FF, shift

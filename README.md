@@ -27,8 +27,9 @@ trees, a grid laid for the partitions' current, the partitions' tap cell and
 a synthesis that keeps register names. Its whole sign-off (`signoff run
 --record`, r12) now passes lvs, rtl, equiv, drc, routing (0 router
 violations), clocks and ir (2.12% and 2.07%), which all failed or stood
-open in r11. Their pending rows are removed, so slack and electrical are
-the classes left open; the run has not been repeated with the new rows.
+open in r11. With their pending rows removed, a second whole run on the
+same files gives SIGNOFF OPEN: 28 checks pass, and slack and electrical
+are open.
 Slack and electrical stay open: setup misses by 44.2 ps at SS, hold by 8.6
 ps at SS and 2.4 ps at FF, shift-mode setup by 1708.4 ps on scan_en's
 chained buffers, and 26 pins exceed the slew limit, because the repair on
