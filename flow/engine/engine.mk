@@ -169,6 +169,8 @@ ENGINE_SESSION := flow/engine/session.tcl flow/engine/tree.tcl flow/engine/engin
 	flow/common/checks.tcl constraints/lrc_engine.func.sdc constraints/lrc_engine.shift.sdc $(ENGINE_SLICE_LIBS)
 ENGINE_SLICE_REPORT = $(if $(ENGINE_SLICE_ODB),$(dir $(ENGINE_SLICE_ODB))report.txt)
 ENGINE_FINAL := $(ENGINE_BUILD)/final/lrc_engine.odb
+# Rounds of repair on the routed wires, each routed and extracted before the next
+ENGINE_ECO_ROUNDS := 2
 
 engine-cts: $(ENGINE_BUILD)/cts/lrc_engine.odb
 engine-grt: $(ENGINE_BUILD)/grt/lrc_engine.odb
@@ -185,8 +187,8 @@ $(ENGINE_BUILD)/grt/inputs.sha: $(ENGINE_BUILD)/cts/inputs.sha $(ENGINE_SESSION)
 $(ENGINE_BUILD)/drt/inputs.sha: $(ENGINE_BUILD)/grt/inputs.sha $(ENGINE_SESSION) FORCE
 	@$(HASH) $@ $< flow/engine/drt.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
 
-$(ENGINE_BUILD)/eco/inputs.sha: $(ENGINE_BUILD)/drt/inputs.sha $(ENGINE_SESSION) FORCE
-	@$(HASH) $@ $< flow/engine/eco.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
+$(ENGINE_BUILD)/eco/inputs.sha: $(ENGINE_BUILD)/drt/inputs.sha $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) FORCE
+	@$(HASH) $@ $< flow/engine/eco.tcl $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) --text "$(ENGINE_ECO_ROUNDS)" $(ENGINE_TOOL_TEXT)
 
 $(ENGINE_BUILD)/final/inputs.sha: $(ENGINE_BUILD)/eco/inputs.sha $(ENGINE_SESSION) FORCE
 	@$(HASH) $@ $< flow/engine/final.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
@@ -208,8 +210,11 @@ $(ENGINE_BUILD)/drt/lrc_engine.odb: $(ENGINE_BUILD)/drt/inputs.sha | $(ENGINE_BU
 
 $(ENGINE_BUILD)/eco/lrc_engine.odb: $(ENGINE_BUILD)/eco/inputs.sha | $(ENGINE_BUILD)/drt/lrc_engine.odb
 	mkdir -p $(@D)
-	openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/eco.log flow/engine/eco.tcl
-	cat $(@D)/report.txt
+	for round in $$(seq 1 $(ENGINE_ECO_ROUNDS)); do \
+	  ENGINE_ECO_ROUND=$$round ENGINE_ECO_ROUNDS=$(ENGINE_ECO_ROUNDS) ENGINE_SLICE_REPORT=$(ENGINE_SLICE_REPORT) \
+	    openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/round$$round.log flow/engine/eco.tcl || exit 1; \
+	done
+	cat $(@D)/round*.report.txt $(@D)/lrc_engine.report.txt
 
 $(ENGINE_FINAL): $(ENGINE_BUILD)/final/inputs.sha | $(ENGINE_BUILD)/eco/lrc_engine.odb
 	mkdir -p $(@D)

@@ -42,6 +42,52 @@ if {$trunk + 16.6 - 9.1 <= $trunk_budget - 3.0} {
     puts [format "grt: partition trunk at %.1f ps at SS, left as it is" $trunk]
 }
 
+# Rebuild the scan enable's buffers as a tree
+# Placement's repair by slew strings scan_en's buffers into chains across the die: in r12
+# 212 buffers, up to 3.3 ns from the pin, and shift setup -1708.4 ps at SS after routing
+# against the 45% input budget. A trial on r12's global route with the chains removed
+# and at most 40 loads a buffer gave +233 ps. The chains go before the first route,
+# since removing buffers inside an incremental route merges routed nets and stopped
+# r12's repair stage with GRT-0703.
+set scan_buffers {}
+set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend scan_buffers [$inst getName]
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+if {[llength $scan_buffers] == 0} {
+    error "grt: scan_en drives no buffer; the tree to rebuild was not found"
+}
+remove_buffers {*}$scan_buffers
+unset_case_analysis [get_ports scan_en]
+set_max_fanout 40 [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement -max_displacement {70 70}
+check_placement -verbose
+set scan_tree 0
+set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            incr scan_tree
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "grt: scan_en's [llength $scan_buffers] chained buffers replaced by a tree of $scan_tree buffers"
+
 # Let the clock nets above the leaves take M4 to M7
 # Held to M6 and M7 (r12's tree stage), their global route had not finished its first pass
 # after 80 minutes, since the channels' M6 and M7 also carry the partitions' buses; on M4
