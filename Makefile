@@ -95,17 +95,21 @@ ci-engine-early:
 include flow/eco/eco.mk
 include flow/common/views.mk
 
-# Full sign-off of both levels with the project's own checks
-# Every level is rebuilt from its sources to GDS first. The command's verdicts and
-# figures go to runs/signoff.csv; each own check runs even when an earlier one fails.
+# Full sign-off of both levels and their ECOs with the project's own checks
+# Every level and its ECO is rebuilt from its sources to GDS first. The command's verdicts
+# and figures go to runs/signoff.csv; each own check runs even when an earlier one fails.
 SIGNOFF_OWN_CHECKS := scan-flush-slice scan-flush-engine flat-sta-slice flat-sta-engine clock-report-slice \
 	clock-report-engine metrics-slice metrics-engine xcheck withdrawn-slice withdrawn-engine
+SIGNOFF_OWN_ECO_CHECKS := eco-scan-flush-slice eco-scan-flush-engine eco-flat-sta-slice eco-flat-sta-engine \
+	eco-clock-report-slice eco-clock-report-engine eco-metrics-slice eco-metrics-engine eco-withdrawn-slice \
+	eco-withdrawn-engine
+SIGNOFF_STEPS := signoff-slice signoff-engine signoff-eco-slice signoff-eco-engine signoff-own signoff-own-eco
 
-.PHONY: signoff signoff-slice signoff-engine signoff-own
+.PHONY: signoff signoff-slice signoff-engine signoff-own signoff-own-eco
 
 signoff:
 	@failed=""; \
-	for step in signoff-slice signoff-engine signoff-own; do \
+	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -127,3 +131,12 @@ signoff-own: slice-final engine-final
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi; \
 	echo "signoff-own: every check passed"
+
+signoff-own-eco: eco-slice eco-engine
+	@failed=""; \
+	for step in $(SIGNOFF_OWN_ECO_CHECKS); do \
+		echo "signoff-own-eco: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-own-eco: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own-eco: every check passed"

@@ -291,9 +291,26 @@ def unpack_liberty():
     return paths
 
 
-def liberty_models(liberty):
+# Name the typical Liberty of every Vt
+# A folder given with --liberty, such as the updated kit's, holds plain files by the
+# kit's names and is read in place.
+def find_liberty(arguments):
+    if arguments.liberty is None:
+        return unpack_liberty()
+    folder = Path(arguments.liberty)
+    if Path(arguments.cells).resolve() == (BUILD / "cells").resolve():
+        raise CheckFailure("--liberty needs a --cells folder of its own, apart from the kit's cell models")
+    paths = [folder / pattern.format(vt=flavour) for flavour in VT_FLAVOURS for pattern in LIBERTY_NAMES]
+    for path in paths:
+        if not path.is_file() or not path.stat().st_size:
+            raise CheckFailure(f"no Liberty {path.name} under {folder}")
+    say(f"reading {len(paths)} Liberty files under {relative(folder)}")
+    return paths
+
+
+def liberty_models(liberty, folder):
     # Translate the Liberty functions once and reuse the result
-    models = BUILD / "cells" / "asap7_cells.v"
+    models = folder / "asap7_cells.v"
     newest = max(path.stat().st_mtime for path in liberty)
     if models.exists() and models.stat().st_mtime > newest:
         return models
@@ -348,10 +365,11 @@ def clock_gate_cells(liberty):
 
 
 class CellLibrary:
-    def __init__(self, liberty):
+    def __init__(self, liberty, folder):
         self.kinds = {}
-        self.ports = read_model_ports(liberty_models(liberty), self.kinds)
-        self.sources = [BUILD / "cells" / "asap7_cells.v"]
+        models = liberty_models(liberty, folder)
+        self.ports = read_model_ports(models, self.kinds)
+        self.sources = [models]
         for name in MACRO_MODELS:
             path = ROOT / "models" / name
             if not path.exists():
@@ -391,7 +409,7 @@ class CellLibrary:
                 self.ports[cell] = {}
                 self.kinds[cell] = "physical"
             else:
-                raise CheckFailure(f"no model for cell {cell}, whose Liberty has no function")
+                raise CheckFailure(f"no model for cell {cell}, which has no function in the Liberty read")
         path = folder / "added_cells.v"
         write_if_changed(path, "\n".join(lines))
         return [path, self.gate_model]
@@ -699,18 +717,18 @@ def check_tools():
             raise CheckFailure(f"{tool} is not installed")
 
 
-def build_bench(folder, top, sources):
+def build_bench(folder, top, sources, threads):
     # Compile the model without optimization
     # The netlists turn into much C++ and a flush is short, so -O0 halves the build for little run time.
     objects = folder / "obj"
-    command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", top,
+    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", top,
                "--timescale", "1ps/1ps", "--x-assign", "unique", "--x-initial", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
                "-Mdir", str(objects), "-o", "scan_flush", f"-I{folder}", f"-I{BENCH}",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
     command += [str(source) for source in sources]
     log = folder / "build.log"
-    say(f"building the bench with Verilator on {THREADS} threads, log in {relative(log)}")
+    say(f"building the bench with Verilator on {threads} threads, log in {relative(log)}")
     start = time.time()
     with open(log, "w") as handle:
         try:
@@ -801,7 +819,7 @@ def run_slice(arguments):
     say(f"{len(module.instances)} instances read")
 
     # Hold chains.txt to the netlist
-    library = CellLibrary(unpack_liberty())
+    library = CellLibrary(find_liberty(arguments), Path(arguments.cells))
     extra_models = library.complete([netlist], folder)
     connectivity = Connectivity(module, library, [netlist])
     check_scan_ports(module, len(chains), "lrc_slice")
@@ -821,7 +839,7 @@ def run_slice(arguments):
     write_if_changed(folder / "lrc_slice_wrapper.v", "".join(wrappers))
     sources = [folder / "scan_chain_map.sv", BENCH / "scan_flush_checker.sv", BENCH / "lrc_slice_scan_tb.sv",
                folder / "lrc_slice_wrapper.v", copy_netlist(netlist, folder)] + library.sources + extra_models
-    binary = build_bench(folder, "lrc_slice_scan_tb", sources)
+    binary = build_bench(folder, "lrc_slice_scan_tb", sources, arguments.threads)
     labels = [[stage["label"] for stage in chain] for chain in stages]
     elapsed = run_bench(folder, binary, arguments.seed, labels)
     say(f"simulation took {elapsed:.0f} s, {time.time() - start:.0f} s in all")
@@ -859,7 +877,7 @@ def run_engine(arguments):
     say(f"{len(module.instances)} top instances and {len(slice_module.instances)} partition instances read")
 
     # Hold the partition's chains to its netlist
-    library = CellLibrary(unpack_liberty())
+    library = CellLibrary(find_liberty(arguments), Path(arguments.cells))
     extra_models = library.complete([netlist, slice_netlist], folder)
     slice_connectivity = Connectivity(slice_module, library, [slice_netlist])
     check_scan_ports(slice_module, len(slice_chains), "lrc_slice")
@@ -943,7 +961,7 @@ def run_engine(arguments):
     sources = [folder / "scan_chain_map.sv", BENCH / "scan_flush_checker.sv", BENCH / "lrc_engine_scan_tb.sv",
                folder / "wrappers.v", copy_netlist(netlist, folder), copy_netlist(slice_netlist, folder, wrapped)]
     sources += library.sources + extra_models
-    binary = build_bench(folder, "lrc_engine_scan_tb", sources)
+    binary = build_bench(folder, "lrc_engine_scan_tb", sources, arguments.threads)
     labels = [[stage["label"] for stage in chain] for chain in stages]
     elapsed = run_bench(folder, binary, arguments.seed, labels)
     lengths = ", ".join(str(len(chain)) for chain in stages)
@@ -997,6 +1015,12 @@ def derive(arguments):
     say(f"wrote {relative(out)}")
 
 
+def add_library_options(parser):
+    parser.add_argument("--liberty", help="folder of plain typical Liberty files to read instead of the kit's")
+    parser.add_argument("--cells", default=str(BUILD / "cells"), help="folder for the cell models translated from it")
+    parser.add_argument("--threads", type=int, default=THREADS, help="Verilator build threads")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of a final netlist")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1006,6 +1030,7 @@ def main():
     level.add_argument("--chains", default=DEFAULTS["slice_chains"])
     level.add_argument("--out", default="build/scan_flush/slice")
     level.add_argument("--seed", type=int, default=1)
+    add_library_options(level)
 
     level = commands.add_parser("engine", help="flush the chains of lrc_engine with its partitions")
     level.add_argument("--netlist", default=DEFAULTS["engine_netlist"])
@@ -1014,6 +1039,7 @@ def main():
     level.add_argument("--slice-chains", default=DEFAULTS["slice_chains"])
     level.add_argument("--out", default="build/scan_flush/engine")
     level.add_argument("--seed", type=int, default=1)
+    add_library_options(level)
 
     bad = commands.add_parser("derive", help="write a copy of a partition netlist with one chain broken")
     bad.add_argument("kind", choices=["cut", "reorder"])

@@ -1,7 +1,6 @@
 # Kit-update ECO
 
-.PHONY: kit-update kit-update-bad eco-slice eco-slice-route eco-withdrawn-slice eco-clock-report-slice
-.PHONY: eco-flat-sta-slice signoff-eco-slice
+.PHONY: kit-update kit-update-bad eco-slice eco-slice-route signoff-eco-slice
 
 KIT_UPDATE := build/kit_update
 KIT_UPDATE_RUN := $(PYTHON) flow/eco/kit_update.py
@@ -93,20 +92,6 @@ $(ECO_SLICE)/final/lrc_slice.gds: $(ECO_SLICE)/final/lrc_slice.odb flow/common/s
 		--allow-empty fakeregfile_64x64
 	@tail -n 1 $(ECO_SLICE)/gds/gds.log
 
-# Project checks on the ECO database
-eco-withdrawn-slice:
-	@mkdir -p $(ECO_SLICE)/withdrawn
-	$(PYTHON) scripts/withdrawn_cells.py $(ECO_SLICE)/final/lrc_slice.v --top lrc_slice --require-none \
-		| tee $(ECO_SLICE)/withdrawn/withdrawn_slice.txt
-
-eco-clock-report-slice:
-	$(MAKE) --no-print-directory clock-report-slice FLAT=$(ECO_SLICE)/flat_sta KIT_COPY=$(KIT_UPDATE) \
-		FLAT_SLICE_NETLIST=$(ECO_SLICE)/final/lrc_slice.v FLAT_SLICE_SPEF=$(ECO_SLICE)/final/lrc_slice.spef
-
-eco-flat-sta-slice:
-	$(MAKE) --no-print-directory flat-sta-slice FLAT=$(ECO_SLICE)/flat_sta KIT_COPY=$(KIT_UPDATE) \
-		FLAT_SLICE_NETLIST=$(ECO_SLICE)/final/lrc_slice.v FLAT_SLICE_SPEF=$(ECO_SLICE)/final/lrc_slice.spef
-
 # Sign-off of the ECO database
 ECO_SLICE_SIGNOFF ?= signoff/lrc_slice_eco.toml
 
@@ -117,7 +102,7 @@ signoff-eco-slice: eco-slice
 # The top places the partition's ECO views and reads the updated Liberty at SS, TT and
 # FF. Each session runs on four threads beside the closure runs.
 .PHONY: eco-engine-views eco-engine-swap eco-engine-repair eco-engine-route eco-engine eco-engine-remap-case
-.PHONY: eco-withdrawn-engine signoff-eco-engine
+.PHONY: signoff-eco-engine
 
 ECO_ENGINE ?= build/lrc_engine_eco
 ECO_ENGINE_FROZEN ?= $(ENGINE_BUILD)/final/lrc_engine.odb
@@ -215,14 +200,86 @@ $(ECO_ENGINE_CASE)/swap/lrc_engine.odb: $(ECO_ENGINE_CASE)/frozen/lrc_engine.odb
 	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_swap.tcl
 	@cat $(@D)/report.txt
 
-# Project checks on the ECO database
-eco-withdrawn-engine:
-	@mkdir -p $(ECO_ENGINE)/withdrawn
-	set -o pipefail; $(PYTHON) scripts/withdrawn_cells.py $(ECO_ENGINE)/final/lrc_engine.v --top lrc_engine \
-		--liberty $(ECO_ENGINE_VIEWS)/lrc_slice_TT.lib --require-none | tee $(ECO_ENGINE)/withdrawn/withdrawn_engine.txt
-
 # Sign-off of the ECO database
 ECO_ENGINE_SIGNOFF ?= signoff/lrc_engine_eco.toml
 
 signoff-eco-engine: eco-engine
 	signoff run $(ECO_ENGINE_SIGNOFF) -j 3 --record
+
+# Project checks on the ECO databases
+# Each check reads the ECO's final files and writes under a folder of its own, beside
+# the frozen results. None of them rebuilds a database.
+.PHONY: eco-scan-flush-slice eco-scan-flush-engine eco-scan-flush-bad eco-flat-sta-slice eco-flat-sta-engine
+.PHONY: eco-clock-report-slice eco-clock-report-engine eco-metrics-slice eco-metrics-engine
+.PHONY: eco-withdrawn-slice eco-withdrawn-engine
+
+ECO_SLICE_NETLIST := $(ECO_SLICE)/final/lrc_slice.v
+ECO_ENGINE_NETLIST := $(ECO_ENGINE)/final/lrc_engine.v
+
+# Flush the ECO netlists
+# The ECO keeps every flop on its chain, so the frozen stitch's chain files serve.
+SCAN_FLUSH_ECO := build/scan_flush_eco
+ECO_SCAN_FLUSH_THREADS ?= 4
+ECO_SCAN_FLUSH_LIBRARY = --liberty $(KIT_UPDATE)/lib --cells $(SCAN_FLUSH_ECO)/cells --threads $(ECO_SCAN_FLUSH_THREADS)
+
+eco-scan-flush-slice:
+	$(SCAN_FLUSH_RUN) slice --netlist $(ECO_SLICE_NETLIST) --chains $(SCAN_FLUSH_SLICE_CHAINS) \
+		$(ECO_SCAN_FLUSH_LIBRARY) --out $(SCAN_FLUSH_ECO)/slice
+
+eco-scan-flush-engine:
+	$(SCAN_FLUSH_RUN) engine --netlist $(ECO_ENGINE_NETLIST) --chains $(SCAN_FLUSH_ENGINE_CHAINS) \
+		--slice-netlist $(ECO_SLICE_NETLIST) --slice-chains $(SCAN_FLUSH_SLICE_CHAINS) \
+		$(ECO_SCAN_FLUSH_LIBRARY) --out $(SCAN_FLUSH_ECO)/engine
+
+# Show the flush failing on a withdrawn cell and on a missing Liberty folder
+# The frozen partition netlist still holds ICGx1, which the updated Liberty lacks.
+SCAN_FLUSH_ECO_BAD := $(SCAN_FLUSH_ECO)/bad
+
+eco-scan-flush-bad:
+	@mkdir -p $(SCAN_FLUSH_ECO_BAD)/withdrawn $(SCAN_FLUSH_ECO_BAD)/library
+	@grep -q ICGx1_ASAP7_75t_R $(SCAN_FLUSH_SLICE_NETLIST) || { echo "eco-scan-flush-bad: no ICGx1 in the frozen netlist"; exit 1; }
+	@echo "eco-scan-flush-bad: frozen netlist with ICGx1 against the updated Liberty"
+	@if $(SCAN_FLUSH_RUN) slice --netlist $(SCAN_FLUSH_SLICE_NETLIST) --chains $(SCAN_FLUSH_SLICE_CHAINS) \
+		$(ECO_SCAN_FLUSH_LIBRARY) --out $(SCAN_FLUSH_ECO_BAD)/withdrawn > $(SCAN_FLUSH_ECO_BAD)/withdrawn/check.log 2>&1; then \
+		cat $(SCAN_FLUSH_ECO_BAD)/withdrawn/check.log; echo "eco-scan-flush-bad: the check passed a withdrawn cell"; exit 1; fi
+	@cat $(SCAN_FLUSH_ECO_BAD)/withdrawn/check.log
+	@grep -q "^scan_flush: FAIL, no model for cell ICGx1_ASAP7_75t_R" $(SCAN_FLUSH_ECO_BAD)/withdrawn/check.log
+	@echo "eco-scan-flush-bad: ECO netlist against a Liberty folder that does not exist"
+	@if $(SCAN_FLUSH_RUN) slice --netlist $(ECO_SLICE_NETLIST) --chains $(SCAN_FLUSH_SLICE_CHAINS) \
+		--liberty $(SCAN_FLUSH_ECO_BAD)/library/lib --cells $(SCAN_FLUSH_ECO_BAD)/library/cells \
+		--out $(SCAN_FLUSH_ECO_BAD)/library > $(SCAN_FLUSH_ECO_BAD)/library/check.log 2>&1; then \
+		cat $(SCAN_FLUSH_ECO_BAD)/library/check.log; echo "eco-scan-flush-bad: the check passed without a Liberty"; exit 1; fi
+	@cat $(SCAN_FLUSH_ECO_BAD)/library/check.log
+	@grep -q "^scan_flush: FAIL, no Liberty asap7sc7p5t_.* under $(SCAN_FLUSH_ECO_BAD)/library/lib" \
+		$(SCAN_FLUSH_ECO_BAD)/library/check.log
+	@echo "eco-scan-flush-bad: the check failed on the withdrawn cell and without its Liberty, as it must"
+
+# Time the ECO databases flat with the updated Liberty and their own parasitics
+# The top's session reads the partition's ECO netlist and SPEF in all four copies.
+FLAT_ECO := build/flat_sta_eco
+ECO_FLAT_FILES := FLAT=$(FLAT_ECO) KIT_COPY=$(KIT_UPDATE) \
+	FLAT_SLICE_NETLIST=$(ECO_SLICE_NETLIST) FLAT_SLICE_SPEF=$(ECO_SLICE)/final/lrc_slice.spef \
+	FLAT_ENGINE_NETLIST=$(ECO_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(ECO_ENGINE)/final/lrc_engine.spef
+
+eco-flat-sta-slice eco-flat-sta-engine eco-clock-report-slice eco-clock-report-engine:
+	$(MAKE) --no-print-directory $(@:eco-%=%) $(ECO_FLAT_FILES)
+
+# Measure the ECO databases
+METRICS_ECO := build/metrics_eco
+
+eco-metrics-slice eco-metrics-engine:
+	$(MAKE) --no-print-directory $(@:eco-%=%) METRICS=$(METRICS_ECO) \
+		METRICS_SLICE_ODB=$(ECO_SLICE)/final/lrc_slice.odb METRICS_ENGINE_ODB=$(ECO_ENGINE)/final/lrc_engine.odb
+
+# Require that no withdrawn cell remains
+# The withdrawn list comes from the installed kit's Liberty, which still names the cells.
+WITHDRAWN_ECO := build/withdrawn_eco
+
+eco-withdrawn-slice:
+	@mkdir -p $(WITHDRAWN_ECO)
+	$(WITHDRAWN_RUN) $(ECO_SLICE_NETLIST) --top lrc_slice --require-none | tee $(WITHDRAWN_ECO)/withdrawn_slice.txt
+
+eco-withdrawn-engine:
+	@mkdir -p $(WITHDRAWN_ECO)
+	$(WITHDRAWN_RUN) $(ECO_ENGINE_NETLIST) --top lrc_engine --liberty $(ECO_ENGINE_VIEWS)/lrc_slice_TT.lib --require-none \
+		| tee $(WITHDRAWN_ECO)/withdrawn_engine.txt

@@ -94,11 +94,13 @@ derives the list from the kit's Liberty).
 
     make signoff
 
-rebuilds every level from the sources to GDS, runs `signoff run` whole on
-lrc_slice and then lrc_engine (with `--record`, into runs/signoff.csv), and
-then the project's own checks on the final netlists and databases, each of
-which fails on a missing input or report section and has a `-bad` target
-that shows it failing on a bad input:
+rebuilds every level and its kit-update ECO from the sources to GDS. It runs
+`signoff run` whole (with `--record`, into runs/signoff.csv) on lrc_slice,
+lrc_engine and then their ECO configurations, signoff/lrc_slice_eco.toml and
+signoff/lrc_engine_eco.toml. Then it runs the project's own checks on the
+frozen final netlists and databases (`make signoff-own`) and on the ECO's
+(`make signoff-own-eco`). Each check fails on a missing input or report
+section and has a `-bad` target that shows it failing on a bad input:
 
 | Target | Checks |
 |---|---|
@@ -109,21 +111,37 @@ that shows it failing on a bad input:
 | xcheck | four-state Icarus simulation: no control output is unknown after reset |
 | withdrawn-slice, withdrawn-engine | the cells that the kit update withdraws |
 
+Each check except xcheck has an ECO twin with the prefix `eco-` (for
+example `eco-flat-sta-engine`), which runs the same script on the ECO's final
+files under the same budgets. The scan flush and the flat timing read the
+updated kit's Liberty from build/kit_update/lib, and the flat timing reads
+each level's own SPEF, extracted with the updated rules. The top's sessions
+read the partition's ECO netlist and SPEF. The withdrawn count still takes
+its list from the installed kit, and on the ECO it must be zero. The twins
+write under build/scan_flush_eco, build/flat_sta_eco, build/metrics_eco and
+build/withdrawn_eco, apart from the frozen results.
+`make eco-scan-flush-bad` shows the flush failing on the frozen partition's
+ICGx1 gates, which the updated Liberty lacks, and on a missing Liberty
+folder. xcheck reads the RTL, which the ECO leaves as it is.
+
 `make signoff` has not been run end to end as one command. The partition's
 figures come from r11, rebuilt from an empty build folder on commit 3b46433;
 the top's from r12 (flow of commit c5fb97f, final filled from the detailed
 route as described in runs/r12_full_pass.rst), with `signoff run` whole and
-every own check run on the final files.
+every own check run on the final files. The partition's ECO column comes
+from `make signoff-eco-slice` on the database of run e1 and from its ECO
+twins, run one at a time on that database. The top's ECO database has not
+been built, so neither its sign-off nor its own checks have run.
 
-| Check | lrc_slice (r11) | lrc_engine (r12) |
-|---|---|---|
-| `signoff run ... --record` | SIGNOFF PASS, 27 checks | 21 checks pass outright, and lvs, rtl, drc, routing, clocks and ir pass every item but their own pending rows, which are now removed; slack and electrical stay open on theirs |
-| scan-flush | PASS, 8 chains of 311 to 312 flops | PASS, 8 chains of 2,842 to 2,848 stages, 22,775 flops |
-| flat-sta | PASS at every mode and corner | FAIL: func setup -27.2 ps at SS, hold -8.6 ps at SS and -5.3 ps at FF, shift setup -1838.8 ps at SS on scan_en; the 80 load-less drivers are accepted |
-| clock-report | PASS, tree 250.6 ps from the pin | FAIL: flat core skew 113.6 ps at SS; 92.2 at TT and 85.2 at FF hold; insertion 480.6 ps (590), trunk 177.5 ps (200), partitions' trees 248.6 ps (300), control 328.3 ps (350) hold |
-| metrics | PASS, SLVT 1.7%, utilization 53.1% | PASS, SLVT 4.5%, channels 11.72 and 11.88 um |
-| withdrawn | 8 ICGx1, no AOI or OAI | none among 61,102 leaf instances |
-| xcheck | PASS | (one check of the RTL) |
+| Check | lrc_slice (r11) | lrc_engine (r12) | lrc_slice ECO (e1) |
+|---|---|---|---|
+| `signoff run ... --record` | SIGNOFF PASS, 27 checks | 21 checks pass outright, and lvs, rtl, drc, routing, clocks and ir pass every item but their own pending rows, which are now removed; slack and electrical stay open on theirs | SIGNOFF PASS, 29 checks |
+| scan-flush | PASS, 8 chains of 311 to 312 flops | PASS, 8 chains of 2,842 to 2,848 stages, 22,775 flops | PASS, 8 chains of 311 to 312 flops |
+| flat-sta | PASS at every mode and corner | FAIL: func setup -27.2 ps at SS, hold -8.6 ps at SS and -5.3 ps at FF, shift setup -1838.8 ps at SS on scan_en; the 80 load-less drivers are accepted | PASS at every mode and corner, setup +54.9 ps at SS, hold +12.0 ps at FF |
+| clock-report | PASS, tree 250.6 ps from the pin | FAIL: flat core skew 113.6 ps at SS; 92.2 at TT and 85.2 at FF hold; insertion 480.6 ps (590), trunk 177.5 ps (200), partitions' trees 248.6 ps (300), control 328.3 ps (350) hold | PASS, tree 256.7 ps from the pin, skew 61.3 ps at SS |
+| metrics | PASS, SLVT 1.7%, utilization 53.1% | PASS, SLVT 4.5%, channels 11.72 and 11.88 um | PASS, SLVT 1.8%, utilization 53.2% |
+| withdrawn | 8 ICGx1, no AOI or OAI | none among 61,102 leaf instances | none among 25,820 leaf instances |
+| xcheck | PASS | (one check of the RTL) | (the RTL is unchanged) |
 
 `signoff/pending` holds the misses, each with its figure.
 
@@ -233,7 +251,7 @@ utilization).
     make engine-views       # the partition's LEF and Liberty per corner, one session each
     make engine-stitch      # lrc_engine: synth, scan, floorplan, power, place, chains
     make engine-final       # then cts, grt, drt, repair on the routed wires, fill, GDS
-    make signoff            # every level to GDS, the whole sign-off and the own checks
+    make signoff            # every level and its ECO to GDS, the whole sign-off and the own checks
 
 Each stage writes a checkpoint under `build/lrc_slice/<stage>/` or
 `build/lrc_engine/<stage>/` and rebuilds only when the content of its inputs
