@@ -49,6 +49,74 @@ proc routed_spread {pins corner} {
     return [spread $values]
 }
 
+# Give the flop clock pins under a clock buffer, through buffers and clock gates
+proc sinks_below {inst} {
+    set pins {}
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set driver [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        set output [$driver findITerm Y]
+        if {$output eq "NULL"} {
+            set output [$driver findITerm GCLK]
+        }
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[regexp {^(BUF|ICG)} $master]} {
+                lappend pending $load
+            } elseif {![[$load getMaster] isBlock]} {
+                lappend pins [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $pins
+}
+
+# Take the last delay buffer out of a region's chain
+# Its loads move to its input net and the buffer and its output net go, so no two
+# routed nets merge inside the incremental route.
+proc skip_region_pad {region} {
+    set block [ord::get_db_block]
+    set pads {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_region_delay_${region}_* [$inst getName]]} {
+            lappend pads $inst
+        }
+    }
+    foreach pad $pads {
+        set output [[$pad findITerm Y] getNet]
+        set last 1
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal] && [lsearch -exact $pads [$iterm getInst]] >= 0} {
+                set last 0
+            }
+        }
+        if {!$last} {
+            continue
+        }
+        set input [[$pad findITerm A] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        set name [$pad getName]
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+        return $name
+    }
+    error "eco: region $region has no delay buffer to take out"
+}
+
 # Give the violations that a round must mend: setup and hold at SS and FF in both modes, and slew
 proc violations {} {
     set counts [dict create]
@@ -99,6 +167,53 @@ puts $report "round $round from [file tail $start].odb"
 set before_counts [violations]
 puts $report "before repair: $before_counts"
 puts "eco: round $round, before repair: $before_counts"
+
+# Record the nets as routed and start the incremental route
+# Every change from here on, the clock's included, is seen by the incremental route, and
+# every net whose pins change or move is routed again.
+set before [net_pins]
+global_route -start_incremental
+
+# Take a delay buffer out of each region that routed late (round 1)
+# The tree stage pads the regions to the latest one's mean on placement estimates, in
+# steps of one BUFx12 (23.5 ps at SS). Routed, r12's north-west region came out 36 ps
+# after the mean of all regions (468.2 against 432.0 ps, its flops up to 480.6 ps) with
+# seven such buffers, and it alone set the top's late end. A region later than the mean
+# by one or more whole steps loses that many of its buffers.
+if {$round == 1} {
+    set region_sinks [dict create]
+    set all_sinks {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_clk_core_region_(\w+)$} [$inst getName]  -> region]} {
+            set pins [sinks_below $inst]
+            dict set region_sinks $region $pins
+            lappend all_sinks {*}$pins
+        }
+    }
+    if {[dict size $region_sinks] == 0} {
+        error "eco: no region drivers clkbuf_clk_core_region_* found"
+    }
+    set overall [lindex [routed_spread $all_sinks SS] 2]
+    dict for {region pins} $region_sinks {
+        set mean [lindex [routed_spread $pins SS] 2]
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[string match clkbuf_region_delay_${region}_* [$inst getName]]} {
+                incr count
+            }
+        }
+        set skip [expr {min($count, int(floor(($mean - $overall) / 23.5)))}]
+        puts $report [format "region %s at %.1f ps against the mean of all regions %.1f ps, %d delay buffers, %d taken out" \
+            $region $mean $overall $count [expr {max(0, $skip)}]]
+        for {set index 0} {$index < $skip} {incr index} {
+            puts $report "  took out [skip_region_pad $region]"
+        }
+    }
+    dict for {region pins} $region_sinks {
+        lassign [routed_spread $pins SS] low high mean
+        puts $report [format "region %s now %.1f to %.1f ps, mean %.1f ps (without the wires of changed nets)" $region $low $high $mean]
+    }
+}
 
 # Balance the partitions' trunk on the routed figures (round 1)
 # The trunk's global-route estimate is pessimistic: r12's trunk was estimated at 204.3 ps
@@ -189,8 +304,6 @@ if {$round == 1} {
 # round's extraction, which is why a second round repairs what the first one misjudged.
 # scan_en keeps its case analysis while the functional paths are repaired: the shift
 # constraints, once read, leave their input delay on it.
-set before [net_pins]
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
