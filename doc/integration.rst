@@ -17,94 +17,73 @@ quote. Figures measured on the routed databases are kept in ``runs/``.
 Views
 =====
 
-Every view is built by make and written under ``build/``, which is not
-committed. Build the partition first and the top in
-a second call. The top's flow picks the partition checkpoint that it reads
-when make starts, so a single call would not read the routed partition.
+``make views`` builds the hand-off views of four databases: the frozen and
+the kit-update ECO database of each level. Nothing of them is committed.
+Each set lands in ``build/views/LEVEL/DATABASE/``, where ``LEVEL`` is
+``lrc_slice`` or ``lrc_engine`` and ``DATABASE`` is ``frozen`` or ``eco``.
+Build the databases first, since ``make views`` reads their final files and
+stops with the make target that builds a missing one.
 
 .. code-block:: sh
 
-    make slice-final
-    make engine-final
+    make slice-final engine-final      # the frozen databases
+    make eco-slice eco-engine          # the ECO databases
+    make views
+
+The top's flow picks the partition checkpoint that it reads when make
+starts, so build the partition in a call of its own before the top, as
+above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 40 14 20
+   :widths: 22 34 44
 
    * - View
-     - Level
      - File
-     - Make target
      - Written by
    * - GDS
-     - lrc_engine
-     - ``build/lrc_engine/final/lrc_engine.gds``
-     - ``engine-final``
-     - ``flow/common/stream_gds.py``
-   * - GDS
-     - lrc_slice
-     - ``build/lrc_slice/final/lrc_slice.gds``
-     - ``slice-final``
-     - ``flow/common/stream_gds.py``
+     - ``LEVEL.gds``
+     - a copy of the final stage's stream
    * - LEF abstract
-     - lrc_engine
-     - not built
-     -
-     -
-   * - LEF abstract
-     - lrc_slice
-     - ``build/lrc_engine/views/lrc_slice.lef``
-     - ``engine-views``
-     - ``flow/engine/abstract.tcl``
+     - ``LEVEL.lef``
+     - ``flow/common/view_abstract.tcl``, with every occupied layer bloated
+       into obstructions. The partition's also blocks M1 to M5 over its
+       whole outline.
    * - Liberty, SS, TT and FF
-     - lrc_engine
-     - not built
-     -
-     -
-   * - Liberty, SS, TT and FF
-     - lrc_slice
-     - ``build/lrc_engine/views/lrc_slice_SS.lib``, ``lrc_slice_TT.lib``, ``lrc_slice_FF.lib``
-     - ``engine-views``
-     - ``flow/engine/timing_view.tcl``
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - ``flow/common/view_timing.tcl``, one OpenROAD session a corner, from
+       the final wires, with the func-mode SDC less its driving cells and
+       derates. The top's models read the partition's models of the same
+       database. The ECO's read the updated kit's Liberty.
    * - Netlist, without fill
-     - lrc_engine
-     - ``build/lrc_engine/final/lrc_engine.v``
-     - ``engine-final``
-     - ``flow/engine/final.tcl``
-   * - Netlist, without fill
-     - lrc_slice
-     - ``build/lrc_slice/final/lrc_slice.v``
-     - ``slice-final``
-     - ``flow/slice/final.tcl``
-   * - SPEF
-     - lrc_engine
-     - ``build/lrc_engine/final/lrc_engine.spef``
-     - ``engine-final``
-     - ``flow/engine/final.tcl``
-   * - SPEF
-     - lrc_slice
-     - ``build/lrc_slice/final/lrc_slice.spef``
-     - ``slice-final``
-     - ``flow/slice/final.tcl``
-   * - DEF and database
-     - both
-     - ``build/LEVEL/final/LEVEL.def`` and ``LEVEL.odb``
-     - as the netlist
-     - as the netlist
-   * - SDC, func mode
-     - both
-     - ``constraints/lrc_engine.func.sdc``, ``constraints/lrc_slice.func.sdc``
-     - in the repository
-     -
-   * - SDC, shift mode
-     - both
-     - ``constraints/lrc_engine.shift.sdc``, ``constraints/lrc_slice.shift.sdc``
-     - in the repository
-     -
+     - ``LEVEL.v``
+     - a copy of the final stage's netlist
+   * - SPEF, SS, TT and FF
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - ``flow/common/view_parasitics.tcl``, one extraction with the kit's
+       rules, or the updated kit's for the ECO, written under each corner's
+       name, since sign-off applies that one extraction at every corner
+   * - SDC, func and shift mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - copies of ``constraints/``
 
-The flow writes no abstract and no timing model of ``lrc_engine`` itself. For
-the top you receive the layout, the netlist and its parasitics, and you time
-it from those with its own constraints.
+``make views`` then checks each set with ``flow/common/check_views.py``:
+every file is present, the pins of the abstract, the three timing models
+and the netlist agree, the netlist holds no fill, the GDS holds the level's
+outline and the three SPEF files are one extraction.
+``make views-check-bad`` shows the check failing on a model with a pin left
+out. The sets of both partition databases were built and checked so. The
+top's frozen set was built and checked in a scratch folder from the final
+database of run r12 (1,363 signal pins, every view consistent). The top's
+ECO set has not been built.
+
+Each timing model holds one corner, written in a session of its own: with
+several corners loaded, a fast model takes the slow corner's clock-to-output
+delay and hides hold misses at the top.
+
+The top's own flow reads the partition through its own copies of the
+abstract and the timing models, under ``build/lrc_engine/views/``, made by
+``make engine-views`` as described below.
 
 Routed stages of the top
 ------------------------
