@@ -26,7 +26,8 @@ stops with the make target that builds a missing one.
 
 .. code-block:: sh
 
-    make slice-final engine-final      # the frozen databases
+    make slice-final                   # the frozen partition
+    make engine-final                  # the frozen top
     make eco-slice eco-engine          # the ECO databases
     make views
 
