@@ -7,6 +7,7 @@
 # that a later route in the same session would report as violations all over the block.
 
 source flow/engine/session.tcl
+source flow/engine/reroute.tcl
 set build $::env(ENGINE_BUILD)/eco
 file mkdir $build
 set round $::env(ENGINE_ECO_ROUND)
@@ -172,6 +173,7 @@ puts "eco: round $round, before repair: $before_counts"
 # Every change from here on, the clock's included, is seen by the incremental route, and
 # every net whose pins change or move is routed again.
 set before [net_pins]
+set cells_before [cell_places]
 global_route -start_incremental
 
 # Take a delay buffer out of each region that routed late (round 1)
@@ -333,53 +335,18 @@ dict for {name places} $after {
     }
     incr rerouted
 }
-puts "eco: round $round, $rerouted nets to route again"
+set neighbours [drop_neighbour_wires [changed_cells $cells_before] 0.6]
+puts "eco: round $round, $rerouted nets changed, $neighbours nets of changed cells and their neighbours to route again"
 # Leave the little congestion of the moved cells to the detailed router
 # Without this the incremental route of r10's 12,789 nets was still ripping up
 # congested regions after 35 minutes.
 global_route -end_incremental -allow_congestion
 global_connect
 
-# Route the changed nets in detail
-# The router can stop on DRT-1231, a pin without an access point, also on a net
-# that the repair left alone (r11). Every net on that pin's instance then loses
-# its wires and the route starts again, up to three times.
-proc route_changed_nets {build} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route -output_drc $build/drc.rpt -droute_end_iter 5 -verbose 1} message]} {
-            return
-        }
-        if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name]} {
-            error "eco: detailed route stopped: $message"
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: detailed route stopped on $inst_name, which is not in the database"
-        }
-        set dropped 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr dropped
-            }
-        }
-        puts "eco: DRT-1231 at [$inst getName], $dropped of its nets lose their wires, route again"
-    }
-    error "eco: detailed route still stops on DRT-1231 after three attempts"
-}
-
 set routing_violations 0
 if {$rerouted > 0} {
-    route_changed_nets $build
+    set restarts [route_changed_nets $build 5]
+    puts "eco: round $round, detailed route restarted $restarts times on DRT-1231"
     set routing_violations [drt::detailed_route_num_drvs]
     puts "eco: round $round, $routing_violations routing violations left"
 }

@@ -188,7 +188,7 @@ $(ENGINE_BUILD)/drt/inputs.sha: $(ENGINE_BUILD)/grt/inputs.sha $(ENGINE_SESSION)
 	@$(HASH) $@ $< flow/engine/drt.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
 
 $(ENGINE_BUILD)/eco/inputs.sha: $(ENGINE_BUILD)/drt/inputs.sha $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) FORCE
-	@$(HASH) $@ $< flow/engine/eco.tcl $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) --text "$(ENGINE_ECO_ROUNDS)" $(ENGINE_TOOL_TEXT)
+	@$(HASH) $@ $< flow/engine/eco.tcl flow/engine/reroute.tcl $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) --text "$(ENGINE_ECO_ROUNDS)" $(ENGINE_TOOL_TEXT)
 
 $(ENGINE_BUILD)/final/inputs.sha: $(ENGINE_BUILD)/eco/inputs.sha $(ENGINE_SESSION) FORCE
 	@$(HASH) $@ $< flow/engine/final.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
