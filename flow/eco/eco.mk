@@ -108,13 +108,14 @@ ECO_ENGINE ?= build/lrc_engine_eco
 ECO_ENGINE_FROZEN ?= $(ENGINE_BUILD)/final/lrc_engine.odb
 ECO_ENGINE_VIEWS ?= $(ECO_ENGINE)/views
 ECO_ENGINE_LIBS ?= $(ECO_ENGINE)/lib
-ECO_ENGINE_THREADS := 4
+# The top's ECO routes the whole die in detail, as the frozen flow does, on as many threads
+ECO_ENGINE_THREADS := 12
 ECO_SLICE_FINAL := $(ECO_SLICE)/final/lrc_slice.odb
 ECO_ENGINE_VIEW_ENV = ENGINE_BUILD=$(ECO_ENGINE_VIEWS:/views=) ENGINE_LIBS=$(ECO_ENGINE_LIBS) ENGINE_PLATFORM=$(KIT_UPDATE) \
 	ENGINE_THREADS=$(ECO_ENGINE_THREADS) ENGINE_SLICE_ODB=$(ECO_SLICE_FINAL)
 ECO_ENGINE_ENV = $(ECO_ENGINE_VIEW_ENV) KIT_UPDATE=$(KIT_UPDATE) STAGE_DIR=$(@D) ECO_SLICE_LEF=$(ECO_ENGINE_VIEWS)/lrc_slice.lef
 ECO_ENGINE_SLICE_LIBS := $(foreach corner,SS TT FF,$(ECO_ENGINE_VIEWS)/lrc_slice_$(corner).lib)
-ECO_ENGINE_SESSION := flow/engine/session.tcl flow/engine/tree.tcl flow/engine/engine_kit.tcl flow/common/figures.tcl \
+ECO_ENGINE_SESSION := flow/engine/session.tcl flow/engine/reroute.tcl flow/engine/tree.tcl flow/engine/engine_kit.tcl flow/common/figures.tcl \
 	flow/common/checks.tcl constraints/lrc_engine.func.sdc constraints/lrc_engine.shift.sdc $(ECO_ENGINE_SLICE_LIBS) \
 	$(ECO_ENGINE_LIBS)/.done $(KIT_UPDATE)/report.txt
 ECO_ENGINE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_UPDATE)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

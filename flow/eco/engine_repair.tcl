@@ -5,6 +5,7 @@
 # ENGINE_BUILD the folder of the partition's ECO views.
 source flow/engine/session.tcl
 source flow/common/figures.tcl
+source flow/engine/reroute.tcl
 set corners {SS TT FF}
 set stage_dir $::env(STAGE_DIR)
 set stage_input $::env(STAGE_INPUT)
@@ -27,15 +28,6 @@ proc net_pins {} {
         dict set pins [$net getName] [lsort $places]
     }
     return $pins
-}
-
-# Give each cell's master and place
-proc cell_places {} {
-    set cells [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $cells
 }
 
 # Read the frozen wires, extracted with the updated rules, at each corner
@@ -159,7 +151,12 @@ foreach entry $swapped {
     }
 }
 set rerouted [lsort -unique $rerouted]
-puts "eco: [llength $rerouted] nets to route again"
+set changed_insts {}
+foreach name $changed {
+    lappend changed_insts [$block findInst $name]
+}
+set neighbours [drop_neighbour_wires $changed_insts 0.6]
+puts "eco: [llength $rerouted] nets to route again, $neighbours nets of changed cells and their neighbours lose their wires"
 
 # Route the changed nets globally
 # Congestion is left to the detailed router, as in the frozen repair stage.

@@ -2,6 +2,7 @@
 
 source flow/engine/session.tcl
 source flow/common/figures.tcl
+source flow/engine/reroute.tcl
 set corners {SS TT FF}
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
@@ -12,43 +13,7 @@ if {![grt::have_routes]} {
 }
 
 # Route the changed nets in detail
-# The router can stop on DRT-1231, a pin without an access point, also on a net
-# that the ECO left alone. Every net on that pin's cell then loses its wires and
-# the route starts again, up to three times.
-proc route_changed_nets {stage_dir} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 5 -verbose 1} message]} {
-            return [expr {$attempt - 1}]
-        }
-        if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name]} {
-            error "eco: detailed route stopped: $message"
-        }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco: detailed route stopped on $inst_name, which is not in the database"
-        }
-        set dropped 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr dropped
-            }
-        }
-        puts "eco: DRT-1231 at [$inst getName], $dropped of its nets lose their wires, route again"
-    }
-    error "eco: detailed route still stops on DRT-1231 after three attempts"
-}
-
-set retries [route_changed_nets $stage_dir]
+set retries [route_changed_nets $stage_dir 5]
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations violations left after $retries retries"
 
