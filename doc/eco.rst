@@ -262,5 +262,24 @@ the same function: 9 were resized in place and 38 remapped onto kept cells,
 and sign-off's equiv of the result against the frozen netlist passes. A
 first remap left a cell's output unconnected, and equiv failed on it (316
 registers differ). The repair, route and final stages and the ECO
-sign-off of the top have not run; their frozen start is r12's final
-database once the top's closure is signed off.
+sign-off of the top have not run; their frozen start is the top's final
+database once its closure is signed off.
+
+The repair stage drops the wires of every net on a changed cell and on the
+cells within 0.6 um beside it, and the route stage restarts on DRT-1231
+with the pins that the router names, as the frozen flow's repair on routed
+wires does (``flow/engine/reroute.tcl``). In run r13 of the frozen flow a
+new buffer beside an untouched flop took the access point where the flop's
+old wire met its pin, and detailed route stopped on DRT-1231 after 35
+minutes. The top's ECO routes on 12 threads.
+
+``make signoff`` builds both ECO databases after the frozen ones and signs
+them off with their own configurations. ``make signoff-own-eco`` then runs
+the ECO twins of the project's own checks (``eco-scan-flush-*``,
+``eco-flat-sta-*``, ``eco-clock-report-*``, ``eco-metrics-*`` and
+``eco-withdrawn-*``) on the ECO's final files, with the updated kit's
+Liberty and each level's SPEF extracted with the updated rules, into
+``build/*_eco`` folders of their own. On the partition's ECO database of
+run e1 every twin passes (0 withdrawn among 25,820 leaf instances, SLVT
+1.8%, flat setup +54.9 ps and hold +12.0 ps, tree 256.7 ps, 8 chains of
+311 to 312 flops).

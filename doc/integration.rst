@@ -661,3 +661,48 @@ Routing layers
 The layers come from ``flow/slice/settings.tcl`` and ``flow/engine/session.tcl``,
 and the sign-off holds each level to them. Over a partition the top routes
 its signals on M6 and M7 only.
+
+Kit-update ECO
+==============
+
+The kit update withdraws the x1 clock gates and the smallest drive of every
+AOI and OAI function, and raises the wire capacitance of M1 to M7 by 8%.
+The ECO of each level keeps its outline, its pins and their order, and its
+macros (doc/eco.rst lists every changed cell). What changes for you:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - lrc_slice
+     - Frozen (r11)
+     - ECO (e1)
+   * - Outline, pins, macros
+     - 133.000 by 98.010 um
+     - unchanged
+   * - Cells changed
+     -
+     - 8 ICGx1 swapped for ICGx2, 17 buffers added, none removed
+   * - Setup at SS, TT and FF (func), ps
+     - +74.2, +245.4, +289.4
+     - +54.9, +238.4, +281.9
+   * - Hold at SS, TT and FF, ps
+     - +49.0, +25.0, +11.8
+     - +50.2, +26.1, +12.0
+   * - Tree from the clock pin at SS, ps
+     - 250.6
+     - 256.7
+   * - Mean arrival at the port registers at SS, ps
+     - 195.7
+     - 199.8
+   * - Static drop
+     - 0.61%
+     - 0.61%
+   * - Power at TT in the workload
+     - 146.2 mW
+     - 146.4 mW
+
+The partition's clock-to-output and setup arcs move by these few ps; take
+its ECO timing models from ``build/views/lrc_slice/eco/`` and not the frozen
+ones. The top's ECO has not been run, so the top's ECO views and its
+figures under the updated kit do not exist yet.
