@@ -170,7 +170,7 @@ ENGINE_SESSION := flow/engine/session.tcl flow/engine/tree.tcl flow/engine/engin
 ENGINE_SLICE_REPORT = $(if $(ENGINE_SLICE_ODB),$(dir $(ENGINE_SLICE_ODB))report.txt)
 ENGINE_FINAL := $(ENGINE_BUILD)/final/lrc_engine.odb
 # Rounds of repair on the routed wires, each routed and extracted before the next
-ENGINE_ECO_ROUNDS := 2
+ENGINE_ECO_ROUNDS := 1
 
 engine-cts: $(ENGINE_BUILD)/cts/lrc_engine.odb
 engine-grt: $(ENGINE_BUILD)/grt/lrc_engine.odb
