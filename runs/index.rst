@@ -211,6 +211,28 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0
      - 87.3%
      - 9,554
+   * - r13
+     - lrc_engine
+     - 7a5816a
+     - global route after repair, estimates
+     - -45.2
+     - -8,289.2
+     - +3.2
+     - 0
+     - 
+     - 87.6%
+     - 9,779.7
+   * - r13
+     - lrc_engine
+     - cfaf45d
+     - final (first repair round on the routed wires), extracted
+     - 0.0
+     - 0
+     - +3.1
+     - 0
+     - 0 (sign-off routing)
+     - 87.6%
+     - 9,783.0
 
 The top's utilization counts the four partitions as blocks. Of the space
 outside them, cells take 31.9% in r02 and 37.6% in r04.
@@ -219,12 +241,12 @@ Records: r01_slice_place.rst, r02_engine_place.rst,
 r03_r04_scan_place.rst, r05_slice_routed.rst, r06_slice_final.rst,
 r07_slice_final.rst, r08_engine_tree.rst, r09_engine_routed.rst,
 r10_full_pass.rst, r11_full_pass.rst, r12_full_pass.rst (with r12_clock.rst,
-r12_ir_grid.rst and r12_lvs.rst) in this folder. From r07 on, timing is the flow's extracted figure at its final
+r12_ir_grid.rst and r12_lvs.rst) and r13_full_pass.rst in this folder. From r07 on, timing is the flow's extracted figure at its final
 stage, r08's is the top after its clock tree with placement estimates, and
 r09's top row is its global route after repair, with global-route estimates,
 and r10's top row its detailed route, extracted, before the repair on the
 routed wires. r11's top row is its final database, filled from the detailed
-route. r12's hold column gives the worst of SS and FF. Whole sign-off runs write
+route. r12's and r13's hold columns give the worst of SS and FF. Whole sign-off runs write
 their figures to runs/signoff.csv. r05's
 timing is with parasitics extracted from the routed wires, hold before its
 repair.

@@ -5,19 +5,19 @@ lrc_engine,bench_lane_fifo_bytes_per_cycle,64
 lrc_engine,bench_rebuild_bytes_per_cycle,64
 lrc_engine,bench_steady_end_ns,10072
 lrc_engine,bench_steady_start_ns,1625
-lrc_engine,cell_area_um2,9553.6
+lrc_engine,cell_area_um2,9783.05
 lrc_engine,core_area_um2,73297.5
 lrc_engine,die_area_um2,74593.1
 lrc_engine,excepted_endpoints,16
 lrc_engine,exceptions,7
-lrc_engine,hold_slack_ns,-0.009547
+lrc_engine,hold_slack_ns,0.005351
 lrc_engine,max_delays_ns,8
 lrc_engine,period_ns,1
-lrc_engine,power_mw,640.955
-lrc_engine,setup_slack_ns,-1.70844
+lrc_engine,power_mw,641.117
+lrc_engine,setup_slack_ns,0
 lrc_engine,synth_cells,44338
 lrc_engine,timed_endpoints,67157
-lrc_engine,wire_length_um,543976
+lrc_engine,wire_length_um,558285
 lrc_slice,bench_cycles,10353
 lrc_slice,bench_encode_bytes_per_cycle,64
 lrc_slice,bench_lane_fifo_bytes_per_cycle,64

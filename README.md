@@ -11,9 +11,9 @@ four times in the top `lrc_engine` (ingress, descriptor queue, generator
 table, repair solver, scheduler, egress, completions and an AXI4-Lite
 register block).
 
-![lrc_engine routed, run r12](runs/img/r12_lrc_engine_routed.png)
+![lrc_engine routed, run r13](runs/img/r13_lrc_engine_routed.png)
 
-The top after detailed route (run r12): the four partitions, the two RAMs in
+The top's final database (run r13): the four partitions, the two RAMs in
 the west strip, the egress buffer in the east strip, the M9 power straps,
 and the clock tree in dark red, its regional drivers and buffers marked.
 
@@ -22,38 +22,52 @@ and the clock tree in dark red, its regional drivers and buffers marked.
 The design is not signed off. The partition `lrc_slice` passes the whole
 sign-off (`SIGNOFF PASS`, runs r07, r10 and r11, the last two on the RTL of
 commit 467e7b2), and so does its kit-update ECO (run e1, `SIGNOFF PASS`, 29
-checks). The top `lrc_engine` was rebuilt in run r12 with regional clock
-trees, a grid laid for the partitions' current, the partitions' tap cell and
-a synthesis that keeps register names. Its whole sign-off (`signoff run
---record`, r12) now passes lvs, rtl, equiv, drc, routing (0 router
-violations), clocks and ir (2.12% and 2.07%), which all failed or stood
-open in r11. With their pending rows removed, a second whole run on the
-same files gives SIGNOFF OPEN: 28 checks pass, and slack and electrical
-are open.
-Slack and electrical stay open: setup misses by 44.2 ps at SS, hold by 8.6
-ps at SS and 2.4 ps at FF, shift-mode setup by 1708.4 ps on scan_en's
-chained buffers, and 26 pins exceed the slew limit, because the repair on
-the routed wires did not run in r12 (see Open items). The flat core skew is
-113.6 ps at SS against 100 ps (92.2 ps at TT, 85.2 ps at FF). Each row names
-the run that gave its figure; runs/r12_full_pass.rst has the details.
+checks). The top `lrc_engine` was rebuilt from its global route in run
+r13 (flow of commit cfaf45d, on r12's clock tree stage and r11's partition).
+scan_en is now buffered as a tree, and the repair on the routed wires runs.
+Its whole sign-off (`signoff run --record`, r13) gives SIGNOFF FAIL: 27 checks pass, clocks fails on one
+port register (`core_rst_n_reg`, 54.0 ps from the port registers' mean
+at SS against 50 ps; a pending row now lists it) and electrical is open.
+Slack now
+passes at every mode and corner, which it did not in r12 (setup -44.2 ps,
+shift setup -1708.4 ps). The project's flat timing passes at every mode and
+corner. Still open are 6 pins over the slew limit at SS (4 at TT and FF,
+worst 492.8 ps) and the flat clock: core skew 127.6 ps at SS, 127.1 ps at
+TT and 128.2 ps at FF against 100 ps, and the trunk at 202.1 ps against
+200 ps (see Open items). Each row names the run that gave its figure;
+runs/r13_full_pass.rst has the details.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz, SS with 5% OCV and 30 ps uncertainty | lrc_slice +74.2 ps setup, +11.8 ps hold at every mode and corner in sign-off (r11); lrc_engine after detailed route, extracted: -43.2 ps setup at SS (TNS -5,357.6 ps, from the input `m_axis_tready`), hold -8.6 ps at SS and -2.4 ps at FF (r11: -46.8 ps at FF over 1,353 endpoints) | r11, r12 |
-| Control clock 500 MHz, edge-aligned 2:1 | lrc_engine: control tree 312.1 to 328.3 ps at SS, routed and extracted | r12 |
+| Core clock 1.0 GHz, SS with 5% OCV and 30 ps uncertainty | lrc_slice +74.2 ps setup, +11.8 ps hold at every mode and corner in sign-off (r11); lrc_engine in sign-off: every setup and hold item passes at every mode and corner; flat across the hierarchy setup 0.0, +1.0 and +66.1 ps and hold +7.3, +10.0 and +0.6 ps at SS, TT and FF, shift setup +438.6 ps at SS (r12: setup -43.2 ps, shift -1709.2 ps) | r11, r13 sign-off and `make flat-sta-engine` |
+| Control clock 500 MHz, edge-aligned 2:1 | lrc_engine: control tree 311.9 to 326.1 ps at SS, skew 14.2 ps | r13 `make clock-report-engine` |
 | Encode and rebuild throughput 64 bytes per cycle | 64.000 and 64.000 | sign-off bench, r11 |
 | Partition's own tree at most 300 ps | 250.6 ps from the clock pin at SS, skew 59.1 ps | `make clock-report-slice`, r11 |
-| Top trunk at most 200 ps, core at most 590 ps flat (aim 550), core skew at most 100 ps flat, control at most 350 ps | r12 after detailed route, extracted: trunk 177.3 to 177.5 ps; top's core flops 387.3 to 480.6 ps at SS; with the partition's own tree (197.1 to 256.1 ps) the flat core span is 374.5 to 480.6 ps at SS (106.1 ps, missed) and 225.7 to 307.4 ps at FF (81.7 ps), sums of the stage's and the partition's figures; control 328.3 ps. r11's clock report: skew 144.4 ps | r12 detailed route, r11 `make clock-report-engine` |
-| Port registers within 50 ps of their mean clock arrival | lrc_slice 19.9 ps (r11); lrc_engine within 50 ps at every corner, sign-off's clocks check passes (r11: 70.7 ps, 297 of 1,865 over) | r11, r12 sign-off |
+| Top trunk at most 200 ps, core at most 590 ps flat (aim 550), core skew at most 100 ps flat, control at most 350 ps | r13 clock report, flat with the partitions: trunk 202.1 ps at SS (missed by 2.1 ps); insertion 515.9 ps; core skew 127.6 ps at SS, 127.1 ps at TT, 128.2 ps at FF (missed; r12 113.6, 92.2 and 85.2 ps); partitions' trees 248.1 ps; control 326.1 ps | r13 `make clock-report-engine` |
+| Port registers within 50 ps of their mean clock arrival | lrc_slice 19.9 ps (r11); lrc_engine 1 of 1,864 over: `core_rst_n_reg` 54.0 ps after the mean at SS (56.3 ps at TT, 56.9 ps at FF), so sign-off's clocks check fails on it (r12: none over; r11: 70.7 ps, 297 of 1,865 over) | r11, r13 sign-off |
 | Clock-pin slew at most 60 ps at TT | lrc_slice 27.6 ps; lrc_engine within the limit in sign-off (33.1 ps at SS and FF in the flow) | r11 sign-off |
-| SLVT at most 25% of cells per level | lrc_slice 1.7% (r11); lrc_engine 4.5% (r12) | r11, r12 |
+| SLVT at most 25% of cells per level | lrc_slice 1.7% (r11); lrc_engine 4.5% (r13) | r11, r13 |
 | Partition utilization 54% | 53.1% final | r11 |
 | Channels between partitions at most 12 um | 11.72 um vertical, 11.88 um horizontal | r11 |
-| Static IR drop 3% per rail (0.8% partition, 2.2% top) | lrc_slice 0.61% (4.26 mV on VSS, 0.58% on VDD) (r11); lrc_engine 2.12% on VDD and 2.07% on VSS from the bumps at 641 mW (r11: 5.83% and 6.21%) | r11 sign-off, r12 sign-off |
+| Static IR drop 3% per rail (0.8% partition, 2.2% top) | lrc_slice 0.61% (4.26 mV on VSS, 0.58% on VDD) (r11); lrc_engine 2.12% (14.8 mV, worst rail) from the bumps at 641 mW (r12: 2.12% and 2.07% at 641 mW; r11: 5.83% and 6.21%) | r11 sign-off, r13 sign-off |
 | Power | lrc_slice 146.2 mW at TT in the workload | r11 sign-off |
-| Cells: 25,000 per partition, top about 34,000 | lrc_slice 16,256 synthesized, 23,402 placed with the tree and hold buffers (r11); lrc_engine 44,344 synthesized, 55,876 after detailed route (r12) | r11, r12 |
+| Cells: 25,000 per partition, top about 34,000 | lrc_slice 16,256 synthesized, 23,402 placed with the tree and hold buffers (r11); lrc_engine 44,344 synthesized, 57,756 final (r13) | r11, r12, r13 |
 | Mutants: 26 of 30, 14 of 20 in control logic | lrc_slice 83.3% and 95.0% by the design's own bench; lrc_engine 29 of 30 and 19 of 20 (two survivors listed under Open items) | r12, signoff run --only mutants |
 | Coverage: 90% of lines and branches | lrc_slice 100% and 100%; lrc_engine 100% and 100% | r11 sign-off |
+
+## Release 1.0
+
+Release 1.0 has not been made. It needs `signoff run --release` to pass on
+both levels, frozen and ECO, after one `make signoff` from an empty build
+folder, and neither holds yet:
+
+- lrc_slice: `signoff run signoff/lrc_slice.toml --release` on r11's
+  partition passes 28 checks and fails mutants, 25 of 30 against 85%,
+  because a release counts the top-level bench alone (see Open items).
+- lrc_engine: the frozen top is not signed off (r13: clocks fails on one
+  port register, electrical is open, and the own clock report fails on
+  skew and trunk), so its ECO has not been
+  run and no `--release` run of the top has been made.
 
 ## Outline
 
@@ -126,44 +140,57 @@ folder. xcheck reads the RTL, which the ECO leaves as it is.
 
 `make signoff` has not been run end to end as one command. The partition's
 figures come from r11, rebuilt from an empty build folder on commit 3b46433;
-the top's from r12 (flow of commit c5fb97f, final filled from the detailed
-route as described in runs/r12_full_pass.rst), with `signoff run` whole and
-every own check run on the final files. The partition's ECO column comes
+the top's from r13 (flow of commit cfaf45d, rebuilt from its global route on
+r12's clock tree stage, final filled from the first round of the repair on
+the routed wires as described in runs/r13_full_pass.rst), with `signoff run`
+whole and every own check run on the final files. The partition's ECO column comes
 from `make signoff-eco-slice` on the database of run e1 and from its ECO
 twins, run one at a time on that database. The top's ECO database has not
 been built, so neither its sign-off nor its own checks have run.
 
-| Check | lrc_slice (r11) | lrc_engine (r12) | lrc_slice ECO (e1) |
+| Check | lrc_slice (r11) | lrc_engine (r13) | lrc_slice ECO (e1) |
 |---|---|---|---|
-| `signoff run ... --record` | SIGNOFF PASS, 27 checks | 21 checks pass outright, and lvs, rtl, drc, routing, clocks and ir pass every item but their own pending rows, which are now removed; slack and electrical stay open on theirs | SIGNOFF PASS, 29 checks |
+| `signoff run ... --record` | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: 27 checks pass, lvs, drc, rtl, equiv, slack, routing and ir among them; clocks fails on one port register 54.0 ps from the mean (now a pending row); electrical open on its row (6, 4 and 4 pins) | SIGNOFF PASS, 29 checks |
 | scan-flush | PASS, 8 chains of 311 to 312 flops | PASS, 8 chains of 2,842 to 2,848 stages, 22,775 flops | PASS, 8 chains of 311 to 312 flops |
-| flat-sta | PASS at every mode and corner | FAIL: func setup -27.2 ps at SS, hold -8.6 ps at SS and -5.3 ps at FF, shift setup -1838.8 ps at SS on scan_en; the 80 load-less drivers are accepted | PASS at every mode and corner, setup +54.9 ps at SS, hold +12.0 ps at FF |
-| clock-report | PASS, tree 250.6 ps from the pin | FAIL: flat core skew 113.6 ps at SS; 92.2 at TT and 85.2 at FF hold; insertion 480.6 ps (590), trunk 177.5 ps (200), partitions' trees 248.6 ps (300), control 328.3 ps (350) hold | PASS, tree 256.7 ps from the pin, skew 61.3 ps at SS |
+| flat-sta | PASS at every mode and corner | PASS at every mode and corner: setup 0.0 ps at SS, hold +0.6 ps at FF, shift setup +438.6 ps at SS; the 80 load-less drivers are accepted | PASS at every mode and corner, setup +54.9 ps at SS, hold +12.0 ps at FF |
+| clock-report | PASS, tree 250.6 ps from the pin | FAIL: flat core skew 127.6, 127.1 and 128.2 ps at SS, TT and FF (100), trunk 202.1 ps at SS (200); insertion 515.9 ps (590), partitions' trees 248.1 ps (300), control 326.1 ps (350) hold | PASS, tree 256.7 ps from the pin, skew 61.3 ps at SS |
 | metrics | PASS, SLVT 1.7%, utilization 53.1% | PASS, SLVT 4.5%, channels 11.72 and 11.88 um | PASS, SLVT 1.8%, utilization 53.2% |
-| withdrawn | 8 ICGx1, no AOI or OAI | none among 61,102 leaf instances | none among 25,820 leaf instances |
+| withdrawn | 8 ICGx1, no AOI or OAI | none among 62,982 leaf instances | none among 25,820 leaf instances |
 | xcheck | PASS | (one check of the RTL) | (the RTL is unchanged) |
 
 `signoff/pending` holds the misses, each with its figure.
 
 Open items:
 
-- The flat core skew at SS. Run r12's routed trunk came out at 177.4 ps,
-  20 ps under its 200 ps budget and 27 ps under its global-route estimate,
-  so the partitions' sinks arrive early and the flat span is 106.1 ps at
-  SS (81.7 ps at FF). The trunk must be balanced on its routed figure, in
-  the repair on the routed wires or by an estimate that matches it.
-- The repair on the routed wires (`flow/engine/eco.tcl`) did not run in
-  r12: removing scan_en's chained buffers inside the incremental global
-  route stopped it with GRT-0703, and that step has been taken out again.
-  Its retry on DRT-1231 has not been exercised on a routed top (a trial on
-  r11's database was stopped in its second routing round for memory).
-- Shift mode misses setup by 1709.2 ps at SS in r12: repair by slew strings
-  scan_en's 212 buffers into chains across the die (up to 3.3 ns from the
-  pin). On the global-route database a tree of at most 40 loads a buffer
-  gave +1773 ps; it must be built where scan_en is first buffered.
-- Setup at SS misses by 43.2 ps after detailed route in r12, on the input
-  `m_axis_tready` to the egress data registers, whose path carries a hold
-  buffer at the pin.
+- The flat core clock (r13 clock report): core skew 127.6 ps at SS, 127.1
+  ps at TT and 128.2 ps at FF against 100 ps, and the trunk to `u_slice0`
+  202.1 ps against 200 ps. With the same clock tree stage as r12, r13's
+  upper clock nets routed 15 to 20 ps slower amid the new scan_en and hold
+  buffers. The channel-west region came out 60 ps after the mean of all
+  regions with no delay buffer to take out, and its driver sees the tree's
+  worst input slew, 193.0 ps at SS. The trunk buffer that the repair puts
+  beside each partition pin was sized before its own nets were routed. The
+  next changes are a repeater or a stronger driver on the net from the
+  south-west hub to the channel-west driver, and the trunk's sizing after
+  extraction.
+- Sign-off's clocks check fails on one of 1,864 port registers:
+  `core_rst_n_reg` arrives 54.0 ps after the port registers' mean at SS
+  (56.3 ps at TT, 56.9 ps at FF) against 50 ps. It hangs on a leaf of the
+  late channel-west region (431.7 ps on the same leaf in r12), so the
+  region's fix mends it too.
+- Six pins exceed the 320 ps slew limit at SS (four at TT and FF), worst
+  492.8 ps at `_49212_/A`, on r13's final, which is filled from the first
+  round of the repair on the routed wires. A second round mended them but
+  its detailed route restarted on DRT-1231 and ended its five rounds with
+  530 router violations, so the flow runs one round until a restart gets
+  rounds of its own.
+- The partition's mutants at a release: `signoff run
+  signoff/lrc_slice.toml --release` fails only mutants, 25 of 30 (83.3%
+  against 85%), since a release counts the top-level bench alone. The five
+  survivors invert one product bit of the multiply-accumulate array by a
+  constant, and every drained word sums exactly twelve products (interface,
+  Stripes), so the flips cancel and no stimulus at the top's ports shows
+  them. The partition's port-level bench catches all five.
 - The top's static drop passes with little margin: 2.12% on VDD and 2.07%
   on VSS against 2.2% (r12 sign-off). The drop analysis draws a
   partition's whole current into its pins along its centre row, and the
@@ -171,7 +198,9 @@ Open items:
 - The top's ECO for the kit update is written (flow/eco/engine_*.tcl) and
   its swap and remap are proved by sign-off's equiv on a doctored copy of
   r11; the top's own netlist holds no withdrawn cell. Its repair, route and
-  sign-off have not run.
+  sign-off have not run, since the top's frozen database is not signed off.
+- `make signoff` has not been run as one command from an empty build
+  folder: the layout of both levels and both ECOs takes about six hours.
 - Two mutants survive the top's bench (`signoff run --only mutants`, run
   r12: 29 of 30 and 19 of 20). One bit of one product term inverted in a
   partition's multiply array (`lrc_mac_array`, line 41) flips that product
@@ -202,6 +231,15 @@ mended: the lockup latch's setup path (the latch
 stands beside the flop it feeds), idle clock buffers (removed in the tree
 stage), and the load-less drivers that flat timing counted (now named and
 accepted; a loaded driver without parasitics still fails).
+
+Mended in r13, at their causes: shift-mode setup (scan_en is buffered as a
+tree with at most 40 loads a buffer before the first global route; +1666.2
+ps at SS in the flow, where r12 missed by 1709.2 ps), setup and hold (the
+repair on the routed wires runs, keeps scan_en at its case value during the
+functional repair, and repairs hold in both modes; sign-off's slack passes),
+and DRT-1231 in that repair (the wires of changed cells' neighbours are
+dropped, and a stop names its pins in the router's messages, from which
+the route restarts).
 
 ## Layout of the repository
 
