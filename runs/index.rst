@@ -266,6 +266,17 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (sign-off's routing check)
      - 87.6%
      - 9,783.0
+   * - r17
+     - lrc_engine
+     - 2d8f26c + repair on estimates
+     - final of a repair round timed on placement estimates (not kept; r17a with a fed region stopped after its round)
+     - 0.0
+     - 0.0
+     - -13.1
+     - 0
+     - 1 (router)
+     - 87.6%
+     - 9,788.1
    * - e2
      - lrc_engine
      - de73cf7
@@ -285,7 +296,7 @@ Records: r01_slice_place.rst, r02_engine_place.rst,
 r03_r04_scan_place.rst, r05_slice_routed.rst, r06_slice_final.rst,
 r07_slice_final.rst, r08_engine_tree.rst, r09_engine_routed.rst,
 r10_full_pass.rst, r11_full_pass.rst, r12_full_pass.rst (with r12_clock.rst,
-r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst and e2_engine_eco.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
+r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst, r17_repair_estimates.rst and e2_engine_eco.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
 stage, r08's is the top after its clock tree with placement estimates, and
 r09's top row is its global route after repair, with global-route estimates,
 and r10's top row its detailed route, extracted, before the repair on the

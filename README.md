@@ -197,7 +197,13 @@ Open items:
   probe on e2's database (runs/e2_engine_eco.rst) put the region's flops
   about 185 ps before the other flops' mean at SS and 130 ps at FF when fed
   past the hub, on estimates: the detour is most of the region's insertion,
-  and its replacement needs a delay made of cells.
+  and its replacement needs a delay made of cells. A fourth attempt, r17a
+  (runs/r17_repair_estimates.rst), fed the region through six BUFx4f
+  buffers in the repair round, chosen on the routed wires (region mean
+  451.7 ps at SS against the others' 438.4 ps); hold repair then added 183
+  buffers, the rerouted nets at the west partition's edge took long ways,
+  and the extracted round read setup -508.8 ps at SS and 204 slew pins, so
+  it was stopped before the trim.
 - The same region in the top's ECO (e2): with 8% more wire capacitance the
   skew is 103.3 ps at TT and 118.4 ps at FF, the trunk to `u_slice2` 200.2
   ps at SS, and `core_rst_n_reg`, which lies in that region, arrives 50.8
@@ -214,7 +220,11 @@ Open items:
   (sizing alone: no size up to BUFx24 meets 288 ps on four of the five).
   Best figure: r13's, unchanged in r16. The top's ECO (e2) mends them with
   the repair that times new nets on placement estimates and a route of
-  six iterations, which the frozen flow's repair round does not yet do.
+  six iterations, which the frozen flow's repair round does not do. r17
+  (runs/r17_repair_estimates.rst) timed the repair round on those
+  estimates: 29 slew buffers, yet 25 pins over the limit after its route
+  (worst 592.0 ps), since the incremental global route sent the rerouted
+  nets at the west partition's edge round long ways; not kept.
 - Routing the frozen repair round's database again: a later router counts
   markers all over it (912 by `drt::check_drc` over the die on r13's
   repair database, and 912 on r16's final database with the clock nets'
