@@ -175,13 +175,17 @@ $(ECO_ENGINE)/route/lrc_engine.odb: $(ECO_ENGINE)/repair/lrc_engine.odb flow/eco
 # Balance the core clock by the Vt of its buffers and repair setup by Vt swaps
 # The frozen flow's trim stage runs on the routed ECO database, with the partition's
 # ECO insertion from its final report. A swap keeps every outline, pin and wire. The
-# stage runs without the port registers' aim (TRIM_PORT_LIMIT): with an aim of 48 ps,
-# the moves that met it left hold at SS at -1.9 ps and the stage stopped (run e2).
+# stage aims the port registers at 48 ps from their mean (TRIM_PORT_LIMIT), 2 ps inside
+# the clocks limit of 50 ps: e2's trim, without an aim, left core_rst_n_reg 50.8 ps from
+# the mean at FF. Each move is kept only if hold in both modes stays at or above its
+# start or 0 ps: on e2's routed database, without that guard, the moves that met the aim
+# left hold at SS at -1.9 ps; with it, a probe of the stage met the aim (48.0 ps at FF,
+# 35.5 ps at SS) with hold at +3.6 ps.
 ECO_SLICE_REPORT := $(ECO_SLICE)/final/report.txt
 
 $(ECO_ENGINE)/trim/lrc_engine.odb: $(ECO_ENGINE)/route/lrc_engine.odb flow/engine/trim.tcl flow/engine/trim_common.tcl \
 		$(ECO_ENGINE_SESSION) $(ECO_SLICE_REPORT)
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) TRIM_START=$(ECO_ENGINE)/route/lrc_engine TRIM_DIR=$(@D) \
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) TRIM_START=$(ECO_ENGINE)/route/lrc_engine TRIM_DIR=$(@D) TRIM_PORT_LIMIT=48 \
 		ENGINE_SLICE_REPORT=$(ECO_SLICE_REPORT) $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/engine/trim.tcl
 	@cat $(@D)/report.txt
 

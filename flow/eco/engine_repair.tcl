@@ -1,4 +1,7 @@
-# lrc_engine kit-update repair on the routed database
+# lrc_engine repair on the routed database, in a session of its own
+# The kit-update ECO runs it on the swapped database with the updated kit, and the frozen
+# chain's mend stage on the repair round's database with the frozen kit and an empty list
+# of swapped cells.
 
 # Open the swapped database at every corner with the updated views
 # ENGINE_PLATFORM names the updated kit, so the session reads its layer RC, and
@@ -68,7 +71,7 @@ puts $report "[llength $swapped] cells swapped or added for withdrawn cells"
 foreach entry $swapped {
     puts $report "  $entry"
 }
-puts $report "before repair, frozen wires at the updated capacitance"
+puts $report "before repair, on the extracted wires of the start database"
 write_stage_figures $report
 flush $report
 

@@ -1,4 +1,4 @@
-# lrc_engine ECO detailed route of the changed nets
+# lrc_engine detailed route of the changed nets, for the kit-update ECO and the frozen chain's mend stage
 
 source flow/engine/session.tcl
 source flow/common/figures.tcl

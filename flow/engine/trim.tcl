@@ -51,9 +51,10 @@ set max_moves 60
 # Port registers' aim, given by TRIM_PORT_LIMIT alone
 # Sign-off holds every register on a port path within 50 ps of their mean arrival at each
 # corner. The ECO's sign-off read core_rst_n_reg 50.8 ps from the mean at FF (run e2), and
-# this stage's timing 53.3 ps. With an aim of 48 ps the ECO's trim met it by slowing the
-# west-north region, and hold at SS fell to -1.9 ps, so neither level sets the aim yet.
-# Without it the stage does what it did in r16.
+# this stage's timing 53.3 ps. With an aim of 48 ps and no hold guard, the ECO's trim met
+# it by slowing the west-north region and hold at SS fell to -1.9 ps; with the guard below
+# it met the aim with hold at +3.6 ps. The ECO sets the aim; the frozen top, whose port
+# registers passed sign-off in r16, runs without it.
 set port_limit ""
 if {[info exists ::env(TRIM_PORT_LIMIT)]} {
     set port_limit $::env(TRIM_PORT_LIMIT)
@@ -284,6 +285,15 @@ foreach corner $corners {
     }
     puts $report $line
 }
+# Hold guard: hold is read in both modes at every corner before each move is kept, and a
+# move that takes the worst hold below its start or 0 ps, whichever is lower, is undone and
+# the next best move is tried. With the port registers' aim of 48 ps on the ECO's routed
+# database (run e2) and no guard, three moves met the aim and left hold at SS at -1.9 ps,
+# which stopped the stage at its end. After twelve refusals the balance ends.
+set hold_floor [expr {min(0.0, [worst_of [slacks] hold])}]
+puts $report [format "balance: hold floor %.1f ps" $hold_floor]
+set refused 0
+set max_refused 12
 set moves 0
 set swaps {}
 while {$moves < $max_moves && $current > $skew_target} {
@@ -342,8 +352,7 @@ while {$moves < $max_moves && $current > $skew_target} {
             }
         }
     }
-    set best ""
-    set best_cost $current
+    set trials {}
     set tried [dict create]
     foreach candidate $candidates {
         lassign $candidate name way
@@ -377,10 +386,32 @@ while {$moves < $max_moves && $current > $skew_target} {
             foreach change $changes {
                 swap_vt [lindex $change 0] [lindex $change 1]
             }
-            if {$trial < $best_cost - 0.3} {
-                set best [list $name $way $changes]
-                set best_cost $trial
+            if {$trial < $current - 0.3} {
+                lappend trials [list $trial $name $way $changes]
             }
+        }
+    }
+    # Take the move that lowers the cost most and keeps hold in both modes at every corner
+    # at least at its start or 0 ps, whichever is lower; lsort keeps the order of equal costs.
+    set best ""
+    foreach entry [lsort -real -index 0 $trials] {
+        lassign $entry trial name way changes
+        foreach change $changes {
+            swap_vt [lindex $change 0] [lindex $change 2]
+        }
+        set hold [worst_of [slacks] hold]
+        if {$hold >= $hold_floor} {
+            set best [list $name $way $changes]
+            break
+        }
+        foreach change $changes {
+            swap_vt [lindex $change 0] [lindex $change 1]
+        }
+        incr refused
+        puts $report [format "balance: %s and %d buffers %s refused, hold %.1f ps against %.1f ps" $name \
+            [expr {[llength $changes] - 1}] $way $hold $hold_floor]
+        if {$refused >= $max_refused} {
+            break
         }
     }
     if {$best eq ""} {
@@ -388,7 +419,6 @@ while {$moves < $max_moves && $current > $skew_target} {
     }
     lassign $best name way changes
     foreach change $changes {
-        swap_vt [lindex $change 0] [lindex $change 2]
         lappend swaps [list [[lindex $change 0] getName] [lindex $change 1] [lindex $change 2]]
     }
     incr moves
