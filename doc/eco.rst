@@ -14,10 +14,14 @@ rebuilds the frozen databases from the installed kit.
 The partition ``lrc_slice`` has been carried through its ECO and signed
 off. The top ``lrc_engine`` has been carried through its ECO (run e2) on the
 frozen top's final database of run r16, placing the partition's ECO views.
-Neither the frozen top nor its ECO is signed off: the ECO passes 29 checks
-of its sign-off and misses one port register's clock arrival by 0.8 ps,
-and the project's clock report fails it on the core skew at TT and FF and
-on one partition's trunk at SS.
+The ECO is not signed off: e2 passes 29 checks of its sign-off and misses
+one port register's clock arrival by 0.8 ps, and the project's clock report
+fails it on the core skew at TT and FF and on one partition's trunk at SS.
+Run e3 (runs/e3_engine_eco_trim.rst) keeps e2's route and runs the ECO's
+trim with the port registers aimed at 48 ps and a hold guard; on it,
+sign-off's clocks, slack and electrical checks pass (44.2 ps at FF).
+The frozen top has since moved to run r18, which passes its sign-off;
+the ECO has not yet been carried from r18.
 
 Updated kit
 ===========
@@ -427,7 +431,11 @@ channel-west region, whose clock runs to the south-west hub and back over
 ``u_slice2`` at SS and ``core_rst_n_reg``, which lies in that region, over
 their limits. The trim stage found no Vt move to mend them, and a trim
 that aimed the port registers at 48 ps from their mean met that aim but
-left hold at SS at -1.9 ps, and stopped (runs/e2_engine_eco.rst).
+left hold at SS at -1.9 ps, and stopped (runs/e2_engine_eco.rst). With a
+hold guard (a move is kept only if hold in both modes at every corner
+stays at or above its start or 0 ps) the same aim was met in run e3 with
+hold at +3.6 ps at SS in the trim's figures, and the ECO's trim stage now
+runs with it.
 
 ``make signoff`` builds both ECO databases after the frozen ones and signs
 them off with their own configurations. ``make signoff-own-eco`` then runs

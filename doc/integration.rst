@@ -78,7 +78,11 @@ top's frozen set was built and checked from the final database of run r16
 (1,363 signal pins in the abstract, 1,365 in each timing model with the two
 clocks, 59,148 nets in each SPEF, every view consistent), and its ECO set
 from run e2's (59,294 nets in each SPEF). One ``make views`` then built
-what was missing and checked all four sets.
+what was missing and checked all four sets. The frozen top's set has not
+been rebuilt from run r18, which replaces r16 as the frozen top (156 repair
+and hold buffers more, no port or outline change), nor the ECO set from
+run e3; the figures below stay those of r16 and e2 unless a row names
+another run.
 
 Each timing model holds one corner, written in a session of its own: with
 several corners loaded, a fast model takes the slow corner's clock-to-output

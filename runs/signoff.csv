@@ -5,19 +5,19 @@ lrc_engine,bench_lane_fifo_bytes_per_cycle,64
 lrc_engine,bench_rebuild_bytes_per_cycle,64
 lrc_engine,bench_steady_end_ns,10072
 lrc_engine,bench_steady_start_ns,1625
-lrc_engine,cell_area_um2,9783.05
+lrc_engine,cell_area_um2,9795.86
 lrc_engine,core_area_um2,73297.5
 lrc_engine,die_area_um2,74593.1
 lrc_engine,excepted_endpoints,16
 lrc_engine,exceptions,7
-lrc_engine,hold_slack_ns,0.005351
+lrc_engine,hold_slack_ns,0.007664
 lrc_engine,max_delays_ns,8
 lrc_engine,period_ns,1
-lrc_engine,power_mw,642.407
+lrc_engine,power_mw,642.421
 lrc_engine,setup_slack_ns,0
 lrc_engine,synth_cells,44338
 lrc_engine,timed_endpoints,67157
-lrc_engine,wire_length_um,558285
+lrc_engine,wire_length_um,558439
 lrc_engine_eco,bench_cycles,10353
 lrc_engine_eco,bench_encode_bytes_per_cycle,64
 lrc_engine_eco,bench_lane_fifo_bytes_per_cycle,64

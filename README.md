@@ -11,38 +11,48 @@ four times in the top `lrc_engine` (ingress, descriptor queue, generator
 table, repair solver, scheduler, egress, completions and an AXI4-Lite
 register block).
 
-![lrc_engine final, run r16](runs/img/r16_lrc_engine_final.png)
+![lrc_engine final, run r18](runs/img/r18_lrc_engine_final.png)
 
-The top's final database (run r16): the four partitions, the two RAMs in
+The top's final database (run r18): the four partitions, the two RAMs in
 the west strip, the egress buffer in the east strip, the M9 power straps,
 and the clock tree in dark red, its regional drivers and buffers marked.
-The kit-update ECO of the top (run e2) looks the same at this scale
-(runs/img/e2_lrc_engine_eco_final.png).
+The kit-update ECO of the top (runs e2 and e3) looks the same at this
+scale (runs/img/e3_lrc_engine_eco_final.png).
 
 ## Status
 
-The design is not signed off. Each figure below names the run that made
-it. The frozen top's runs used the flow of commit 7fe613b, the top's ECO
-the flow of commit de73cf7, and the partition's runs the flow and RTL of
-commit 467e7b2 and later (runs/index.rst).
+The design is not signed off as a whole: the frozen partition and top pass sign-off, the top's ECO does not yet. Each figure below names the run that made
+it. The frozen top's run r18 used the flow of commit 2187cd3 from r16's
+repair round (flow of commit 7fe613b), the top's ECO e2 the flow of
+commit de73cf7 and e3 e2's route with the trim of commit 2187cd3, and the
+partition's runs the flow and RTL of commit 467e7b2 and later
+(runs/index.rst).
 
 | Database | Run | `signoff run` | Open |
 |---|---|---|---|
 | lrc_slice, frozen | r11 | SIGNOFF PASS, 27 checks | at a release, mutants 25 of 30 |
 | lrc_slice, kit-update ECO | e1 (signed off again on its rebuilt GDS in e2) | SIGNOFF PASS, 29 checks | at a release, mutants 25 of 30 |
-| lrc_engine, frozen | r16 | SIGNOFF FAIL, 27 checks pass | electrical: 6 pins over the slew limit at SS, 4 at TT and FF, worst 492.8 ps; own clock report: core skew 112.4 ps at FF |
-| lrc_engine, kit-update ECO | e2 | SIGNOFF FAIL, 29 checks pass | clocks: `core_rst_n_reg` 50.8 ps after the port registers' mean at FF (limit 50); own clock report: skew 103.3 ps at TT and 118.4 ps at FF, trunk 200.2 ps at SS |
+| lrc_engine, frozen | r18 | SIGNOFF PASS, 29 checks | own clock report: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (limit 100; r16: 112.4 ps at FF alone) |
+| lrc_engine, kit-update ECO | e3 (e2's route, trim of commit 2187cd3) | clocks, slack and electrical pass (`--only`); the other checks not run on e3. e2 whole: SIGNOFF FAIL, 29 checks pass, clocks fails | e3 starts from r16, not r18; own clock report (e2): skew 103.3 ps at TT and 118.4 ps at FF, trunk 200.2 ps at SS |
 
-The frozen top (run r16, runs/r16_edit_trim.rst) is r13's routed database
-after the repair round on its wires, with the core clock balanced by the
-threshold voltage of its buffers (`flow/engine/trim.tcl`). Its slew misses
-sit on nets that the repair round buffered at the west partition's edge,
-each running about 140 um across the partition. Its skew miss at FF is
-the channel-west region, whose clock runs from `wire8083` down to the
-south-west hub and back over 229 um of wire, which a faster Vt does not
-shorten.
+The frozen top (run r18, runs/r18_mend.rst) is r13's routed database
+after the repair round on its wires (r16's checkpoint), then two stages
+new in r18: `mend` runs the ECO's repair (`flow/eco/engine_repair.tcl`)
+with the frozen kit, timing its own new nets on placement estimates, and
+`mend_route` routes its changes in a session of its own
+(`flow/eco/engine_route.tcl`). The slew misses that r13 to r17 left on the
+nets buffered at the west partition's edge are gone: no pin is over the
+limit in sign-off, worst 286.8 ps at SS against 320. The core clock is
+then balanced by the threshold voltage of its buffers
+(`flow/engine/trim.tcl`, with a hold guard), and `polish`
+(`flow/engine/polish.tcl`) routes again the nets of the mend route's last
+violations, one of which sign-off's routing check had read. The skew
+miss is the channel-west region, whose clock runs from `wire8083` down to
+the south-west hub and back over 229 um of wire, which a faster Vt does
+not shorten; r18's trim took three of r16's seven clock moves, so the
+skew is over 100 ps at SS and TT as well as at FF.
 
-The top's ECO (run e2, runs/e2_engine_eco.rst) starts from that database.
+The top's ECO (run e2, runs/e2_engine_eco.rst) starts from r16's final database.
 Its repair times the nets it changes on placement estimates, and so
 buffers the nets across the partition properly: no pin is over its slew
 limit. Its route, a whole-die detailed route in a new session, converged
@@ -54,20 +64,20 @@ region takes one port register 0.8 ps past its limit, the skew at TT over
 
 | Target (specification) | Frozen | ECO | Runs |
 |---|---|---|---|
-| Core clock 1.0 GHz, SS with 5% OCV and 30 ps uncertainty | lrc_slice: +74.2 ps setup, +11.8 ps hold in sign-off. lrc_engine: sign-off slack passes (42 of 42); flat setup 0.0, +7.0, +69.5 ps and hold +7.3, +9.9, +5.4 ps at SS, TT, FF (func); shift setup +438.2 ps at SS, hold +3.9 ps at FF | lrc_slice: +54.9 ps setup, +12.0 ps hold. lrc_engine: sign-off slack passes (42 of 42); flat setup 0.0, 0.0, +51.3 ps and hold +10.8, +12.6, +6.6 ps; shift setup +405.5 ps, hold +6.6 ps | r11, r16; e1, e2 |
-| Control clock 500 MHz, edge-aligned 2:1 | control tree 311.9 to 326.1 ps at SS, skew 14.2 ps | 313.4 to 327.5 ps, skew 14.1 ps | r16, e2 clock report |
+| Core clock 1.0 GHz, SS with 5% OCV and 30 ps uncertainty | lrc_slice: +74.2 ps setup, +11.8 ps hold in sign-off. lrc_engine: sign-off slack passes (42 of 42); flat setup 0.0, +7.0, +69.5 ps and hold +11.9, +12.5, +4.2 ps at SS, TT, FF (func); shift setup +442.7 ps at SS, hold +4.2 ps at FF | lrc_slice: +54.9 ps setup, +12.0 ps hold. lrc_engine: sign-off slack passes (42 of 42); flat setup 0.0, 0.0, +51.3 ps and hold +10.8, +12.6, +6.6 ps; shift setup +405.5 ps, hold +6.6 ps | r11, r18; e1, e2 |
+| Control clock 500 MHz, edge-aligned 2:1 | control tree 311.8 to 326.1 ps at SS, skew 14.3 ps | 313.4 to 327.5 ps, skew 14.1 ps | r18, e2 clock report |
 | Encode and rebuild throughput 64 bytes per cycle | 64.000 and 64.000 | 64 and 64 | sign-off bench, r11 and e2 |
 | Partition's own tree at most 300 ps | 250.6 ps from the clock pin at SS, skew 59.1 ps | 256.7 ps, skew 61.3 ps | r11, e1 |
-| Top trunk at most 200 ps, core at most 590 ps flat (aim 550), core skew at most 100 ps flat, control at most 350 ps | trunk 192.6 to 195.9 ps at SS; insertion 480.7 ps; skew 99.4, 97.9 and 112.4 ps at SS, TT and FF (missed at FF); control 326.1 ps | trunk 197.2 to 200.2 ps (missed by 0.2 ps at `u_slice2`); insertion 485.7 ps; skew 98.2, 103.3 and 118.4 ps (missed at TT and FF); control 327.5 ps | r16, e2 clock report |
-| Port registers within 50 ps of their mean clock arrival | lrc_slice 19.9 ps; lrc_engine 38.3, 36.0 and 46.1 ps at SS, TT and FF | lrc_engine 50.8 ps at FF, `core_rst_n_reg` (missed) | r11, r16, e2 sign-off |
-| Slew within Liberty's and the SDC's limits | lrc_engine 6 pins over at SS, 4 at TT and FF, worst 492.8 ps (missed) | none over | r16, e2 sign-off |
+| Top trunk at most 200 ps, core at most 590 ps flat (aim 550), core skew at most 100 ps flat, control at most 350 ps | trunk 187.5 to 192.8 ps at SS; insertion 477.4 ps; skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (missed; r16: 99.4, 97.9 and 112.4 ps); control 326.1 ps | trunk 197.2 to 200.2 ps (missed by 0.2 ps at `u_slice2`); insertion 485.7 ps; skew 98.2, 103.3 and 118.4 ps (missed at TT and FF); control 327.5 ps | r18, e2 clock report |
+| Port registers within 50 ps of their mean clock arrival | lrc_slice 19.9 ps; lrc_engine 37.9, 35.5 and 45.6 ps at SS, TT and FF | lrc_engine 44.2 ps at FF, `core_rst_n_reg` (e3; e2: 50.8 ps, missed) | r11, r18, e3 sign-off |
+| Slew within Liberty's and the SDC's limits | lrc_engine none over, worst 286.8 ps at SS against 320 (r16: 6 pins over, worst 492.8 ps) | none over | r18, e2 and e3 sign-off |
 | Clock-pin slew at most 60 ps at TT | lrc_slice 27.6 ps; lrc_engine within the limit in sign-off | within the limit; 49.3 ps worst at SS, TT and FF in the flow | r11, e2 |
 | SLVT at most 25% of cells per level | lrc_slice 1.7%; lrc_engine 4.9% | 1.8%; 4.9% | r11, r16, e1, e2 metrics |
 | Partition utilization 54% | 53.1% final | 53.2% | r11, e1 |
 | Channels between partitions at most 12 um | 11.72 um vertical, 11.88 um horizontal | the same | r11, e2 |
 | Static IR drop 3% per rail (0.8% partition, 2.2% top) | lrc_slice 0.61%; lrc_engine 2.12% from the bumps at 641 mW | 0.61%; ir passes at 643.6 mW | r11, r13; e1, e2 sign-off |
 | Power | lrc_slice 146.2 mW at TT in the workload; lrc_engine 642.4 mW | 146.4 mW; 643.6 mW | r11, r16; e1, e2 sign-off |
-| Cells: 25,000 per partition, top about 34,000 | lrc_slice 16,256 synthesized, 23,402 placed with the tree and hold buffers; lrc_engine 44,344 synthesized, 57,756 final | 23,419; 57,902 | r11, r13, r16; e1, e2 |
+| Cells: 25,000 per partition, top about 34,000 | lrc_slice 16,256 synthesized, 23,402 placed with the tree and hold buffers; lrc_engine 44,344 synthesized, 57,912 final | 23,419; 57,902 | r11, r13, r18; e1, e2 |
 | Withdrawn cells after the kit update | 8 ICGx1 in each partition, none at the top | none at either level | r11, r16; e1, e2 withdrawn count |
 | Mutants: 26 of 30, 14 of 20 in control logic | lrc_slice 83.3% and 95.0% by the design's own bench; lrc_engine 29 of 30 and 19 of 20 | passes at both levels in sign-off (the RTL is the frozen one) | r12, signoff run --only mutants; e1, e2 sign-off |
 | Coverage: 90% of lines and branches | lrc_slice 100% and 100%; lrc_engine 100% and 100% | passes at both levels in sign-off | r11 sign-off; e1, e2 sign-off |
@@ -85,8 +95,8 @@ far, each on the database named:
 |---|---|---|
 | signoff/lrc_slice.toml | r11 | fails mutants alone, 25 of 30 against 85%, because a release counts the top-level bench alone (Open items) |
 | signoff/lrc_slice_eco.toml | e1, rebuilt | fails mutants alone, 25 of 30, for the same reason |
-| signoff/lrc_engine.toml | r16 | 29 checks pass, electrical fails (6, 4 and 4 slew pins) |
-| signoff/lrc_engine_eco.toml | e2 | 30 checks pass, clocks fails (`core_rst_n_reg` 50.8 ps from the port registers' mean at FF) |
+| signoff/lrc_engine.toml | r16 | 29 checks pass, electrical fails (6, 4 and 4 slew pins); not yet run on r18, which passes sign-off |
+| signoff/lrc_engine_eco.toml | e2 | 30 checks pass, clocks fails (`core_rst_n_reg` 50.8 ps from the port registers' mean at FF); not run on e3 |
 
 ## Outline
 
@@ -160,33 +170,40 @@ folder. xcheck reads the RTL, which the ECO leaves as it is.
 `make signoff` has not been run end to end as one command: the layout of
 both levels and both ECOs takes about nine to ten hours of machine time,
 one stage after another. The partition's figures come from r11, rebuilt from an empty build
-folder on commit 3b46433; the frozen top's from r16 (`make signoff-engine`
-and each own check by its own target on the final files of the flow at
-commit 7fe613b: r13's database up to the repair round on the routed
-wires, then the trim stage and the final stage, as runs/r16_edit_trim.rst
-describes). The partition's ECO column comes from `make signoff-eco-slice`
+folder on commit 3b46433; the frozen top's from r18 (`make engine-final`
+and `make signoff-engine`, then `make clock-report-engine` and `make
+flat-sta-engine` on its final files, with the flow of commit 2187cd3 from
+r16's repair round on the routed wires, as runs/r18_mend.rst describes;
+the other own checks of the top, scan-flush, metrics and withdrawn, are
+r16's and were not run on r18). The partition's ECO column comes from `make signoff-eco-slice`
 on the database of run e1 (signed off again on its rebuilt GDS alongside
 e2, SIGNOFF PASS, 29 checks) and from its ECO twins. The top's ECO column
 comes from run e2: `make eco-engine`, `make signoff-eco-engine` and `make
 signoff-own-eco` on the flow of commit de73cf7.
 
-| Check | lrc_slice (r11) | lrc_engine (r16) | lrc_slice ECO (e1) | lrc_engine ECO (e2) |
+| Check | lrc_slice (r11) | lrc_engine (r18; r16 where named) | lrc_slice ECO (e1) | lrc_engine ECO (e2) |
 |---|---|---|---|---|
-| `signoff run ... --record` | SIGNOFF PASS, 27 checks | SIGNOFF FAIL: 27 checks pass, lvs, drc, rtl, equiv, slack, routing and ir among them; electrical open (6, 4 and 4 pins) | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: 29 checks pass, electrical, slack, frozen, levels, routing, drc, lvs and ir among them; clocks fails (one port register 50.8 ps from the mean at FF) |
-| scan-flush | PASS, 8 chains of 311 to 312 flops | PASS, 8 chains of 2,842 to 2,848 stages, 22,775 flops | PASS, 8 chains of 311 to 312 flops | PASS, 8 chains of 2,842 to 2,848 stages, 22,775 flops |
-| flat-sta | PASS at every mode and corner | PASS at every mode and corner: setup 0.0 ps at SS, hold +5.4 ps at FF in the functional mode and +3.9 ps in shift; the 80 load-less drivers are accepted | PASS, setup +54.9 ps at SS, hold +12.0 ps at FF | PASS at every mode and corner: setup 0.0 ps at SS and TT, hold +6.6 ps at FF in both modes |
-| clock-report | PASS, tree 250.6 ps from the pin | FAIL: core skew 112.4 ps at FF (100); 99.4 and 97.9 ps at SS and TT, trunk 192.6 to 195.9 ps (200), insertion 480.7 ps (590), partitions' trees 248.8 ps (300), control 326.1 ps (350) | PASS, tree 256.7 ps from the pin, skew 61.3 ps at SS | FAIL: core skew 103.3 ps at TT and 118.4 ps at FF, trunk to `u_slice2` 200.2 ps at SS; skew 98.2 ps at SS, insertion 485.7 ps, partitions' trees 254.9 ps, control 327.5 ps hold |
-| metrics | PASS, SLVT 1.7%, utilization 53.1% | PASS, SLVT 4.9%, channels 11.72 and 11.88 um | PASS, SLVT 1.8%, utilization 53.2% | PASS, SLVT 4.9%, channels 11.72 and 11.88 um |
-| withdrawn | 8 ICGx1, no AOI or OAI | none among 62,982 leaf instances | none among 25,820 leaf instances | none among 63,128 leaf instances |
+| `signoff run ... --record` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks (r16: electrical failed on 6, 4 and 4 pins) | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: 29 checks pass, electrical, slack, frozen, levels, routing, drc, lvs and ir among them; clocks fails (one port register 50.8 ps from the mean at FF) |
+| scan-flush | PASS, 8 chains of 311 to 312 flops | PASS on r16, 8 chains of 2,842 to 2,848 stages, 22,775 flops (not run on r18) | PASS, 8 chains of 311 to 312 flops | PASS, 8 chains of 2,842 to 2,848 stages, 22,775 flops |
+| flat-sta | PASS at every mode and corner | PASS at every mode and corner: setup 0.0 ps at SS, hold +4.2 ps at FF in both modes; the load-less drivers are accepted | PASS, setup +54.9 ps at SS, hold +12.0 ps at FF | PASS at every mode and corner: setup 0.0 ps at SS and TT, hold +6.6 ps at FF in both modes |
+| clock-report | PASS, tree 250.6 ps from the pin | FAIL: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (100; r16: 99.4, 97.9 and 112.4 ps); trunk 187.5 to 192.8 ps (200), insertion 477.4 ps (590), partitions' trees 247.8 ps (300), control 326.1 ps (350) | PASS, tree 256.7 ps from the pin, skew 61.3 ps at SS | FAIL: core skew 103.3 ps at TT and 118.4 ps at FF, trunk to `u_slice2` 200.2 ps at SS; skew 98.2 ps at SS, insertion 485.7 ps, partitions' trees 254.9 ps, control 327.5 ps hold |
+| metrics | PASS, SLVT 1.7%, utilization 53.1% | PASS on r16, SLVT 4.9%, channels 11.72 and 11.88 um (not run on r18) | PASS, SLVT 1.8%, utilization 53.2% | PASS, SLVT 4.9%, channels 11.72 and 11.88 um |
+| withdrawn | 8 ICGx1, no AOI or OAI | none among 62,982 leaf instances (r16; not run on r18) | none among 25,820 leaf instances | none among 63,128 leaf instances |
 | xcheck | PASS | (one check of the RTL) | (the RTL is unchanged) | (the RTL is unchanged) |
 
 `signoff/pending` holds the misses, each with its figure.
 
 Open items:
 
-- The flat core clock of the frozen top (r16 clock report): core skew
-  112.4 ps at FF against 100 ps; 99.4 ps at SS and 97.9 ps at TT pass, and
-  so does the trunk (192.6 to 195.9 ps). Cause: the channel-west region's
+- The flat core clock of the frozen top (r18 clock report): core skew
+  101.2, 102.6 and 115.2 ps at SS, TT and FF against 100 ps; the trunk
+  (187.5 to 192.8 ps) and insertion (477.4 ps) pass. r18's trim took three
+  of r16's seven clock moves, not the four that slowed the partitions'
+  trunk buffers, so the partitions' earliest sinks came 3 to 5 ps earlier
+  than in r16 (99.4, 97.9 and 112.4 ps, missed at FF alone). The trim
+  judges a partition's sinks by the partition's own report, which the flat
+  report reads earlier; that offset is not yet in its cost. Cause of the
+  late end: the channel-west region's
   clock runs from `wire8083` 102 um down to the south-west hub and 127 um
   back to its driver; at FF that wire is most of the region's lateness, and
   a faster Vt does not shorten it. Three attempts to feed that region from
@@ -206,14 +223,17 @@ Open items:
   it was stopped before the trim.
 - The same region in the top's ECO (e2): with 8% more wire capacitance the
   skew is 103.3 ps at TT and 118.4 ps at FF, the trunk to `u_slice2` 200.2
-  ps at SS, and `core_rst_n_reg`, which lies in that region, arrives 50.8
-  ps after the port registers' mean at FF, so sign-off's clocks check
-  fails. The ECO's trim stage found no Vt move to mend them. A second
-  trim that aimed the port registers at 48 ps met that aim by moving the
-  west-north region later, and left hold at SS at -1.9 ps, so it stopped.
-  Attempts: two (e2's trim, and the trim with that aim).
-- Pins over the 320 ps slew limit in the frozen top: 6 at SS (4 at TT and
-  FF), worst 492.8 ps, on nets that the repair round buffered at the west
+  ps at SS, and `core_rst_n_reg`, which lies in that region, arrived 50.8
+  ps after the port registers' mean at FF, so e2's clocks check failed.
+  The ECO's trim now aims the port registers at 48 ps and keeps a clock
+  move only if hold stays at or above its start or 0 ps: on e2's route
+  (run e3, runs/e3_engine_eco_trim.rst) it met the aim, and sign-off's
+  clocks, slack and electrical checks pass (44.2 ps at FF, hold passes);
+  the other checks and the ECO's own checks were not run on e3, and e3
+  starts from r16, not from r18. The ECO of r18 was started and stopped
+  in its route to free memory for r18's polish route.
+- Mended in r18: pins over the 320 ps slew limit in the frozen top, 6 at
+  SS (4 at TT and FF), worst 492.8 ps in r16, on nets that the repair round buffered at the west
   partition's edge, each running about 140 um across the partition.
   Attempts: r13's second round (stalled at 530 router violations), r14 and
   r15 (the rebuffered nets routed round a partition, up to 1126 ps), r16
@@ -224,7 +244,9 @@ Open items:
   (runs/r17_repair_estimates.rst) timed the repair round on those
   estimates: 29 slew buffers, yet 25 pins over the limit after its route
   (worst 592.0 ps), since the incremental global route sent the rerouted
-  nets at the west partition's edge round long ways; not kept.
+  nets at the west partition's edge round long ways; not kept. r18 runs
+  the ECO's repair and route as stages of their own after the repair
+  round (mend, mend_route): no pin over the limit in sign-off.
 - Routing the frozen repair round's database again: a later router counts
   markers all over it (912 by `drt::check_drc` over the die on r13's
   repair database, and 912 on r16's final database with the clock nets'
@@ -233,6 +255,10 @@ Open items:
   their third iteration, or stalled near 530 violations. The top's ECO (e2)
   routed r16's final database in a new session through six iterations
   without DRT-1231, down to one violation (11,908, 1,051, 792, 16, 1, 1).
+  r18's mend route (9,631, 883, 698, 13, 2, 2) and its polish route (499,
+  442, 440, 8, 1) passed too; the ECO route of r18, stopped early, met
+  DRT-1231 at `fill_data[136]_reg/SE` in its third iteration and had
+  restarted.
 - The partition's mutants at a release: `signoff run
   signoff/lrc_slice.toml --release` and the same for
   signoff/lrc_slice_eco.toml (e2) fail only mutants, 25 of 30 (83.3%
@@ -247,7 +273,12 @@ Open items:
   grid is laid for that.
 - `make signoff` has not been run as one command from an empty build
   folder: the layout of both levels and both ECOs takes about nine to
-  ten hours of machine time, one stage after another.
+  ten hours of machine time, one stage after another. r18 was built from
+  r16's repair round (its checkpoint and input hashes), not from an empty
+  folder.
+- The top's views for integration (doc/integration.rst) are r16's; they
+  were not rebuilt from r18, whose netlist adds 156 repair and hold
+  buffers.
 - Two mutants survive the top's bench (`signoff run --only mutants`, run
   r12: 29 of 30 and 19 of 20). One bit of one product term inverted in a
   partition's multiply array (`lrc_mac_array`, line 41) flips that product
