@@ -131,6 +131,11 @@ Own checks on r18's final files:
   112.4 ps: r18's trim did not take r16's four trunk moves, and the
   partitions' earliest sinks came 3 to 5 ps earlier.
 
+- ``make scan-flush-engine``: PASS, 8 chains of 2,842 to 2,848 stages,
+  22,775 flops. ``make metrics-engine``: PASS, SLVT 4.9% (2,845 of 57,912
+  cells), channels 11.72 and 11.88 um. ``make withdrawn-engine``: none
+  among 63,138 leaf instances.
+
 Picture: ``img/r18_lrc_engine_final.png`` (r18's final database, clock
 nets in dark red).
 

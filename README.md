@@ -72,7 +72,7 @@ region takes one port register 0.8 ps past its limit, the skew at TT over
 | Port registers within 50 ps of their mean clock arrival | lrc_slice 19.9 ps; lrc_engine 37.9, 35.5 and 45.6 ps at SS, TT and FF | lrc_engine 44.2 ps at FF, `core_rst_n_reg` (e3; e2: 50.8 ps, missed) | r11, r18, e3 sign-off |
 | Slew within Liberty's and the SDC's limits | lrc_engine none over, worst 286.8 ps at SS against 320 (r16: 6 pins over, worst 492.8 ps) | none over | r18, e2 and e3 sign-off |
 | Clock-pin slew at most 60 ps at TT | lrc_slice 27.6 ps; lrc_engine within the limit in sign-off | within the limit; 49.3 ps worst at SS, TT and FF in the flow | r11, e2 |
-| SLVT at most 25% of cells per level | lrc_slice 1.7%; lrc_engine 4.9% | 1.8%; 4.9% | r11, r16, e1, e2 metrics |
+| SLVT at most 25% of cells per level | lrc_slice 1.7%; lrc_engine 4.9% | 1.8%; 4.9% | r11, r18, e1, e2 metrics |
 | Partition utilization 54% | 53.1% final | 53.2% | r11, e1 |
 | Channels between partitions at most 12 um | 11.72 um vertical, 11.88 um horizontal | the same | r11, e2 |
 | Static IR drop 3% per rail (0.8% partition, 2.2% top) | lrc_slice 0.61%; lrc_engine 2.12% from the bumps at 641 mW | 0.61%; ir passes at 643.6 mW | r11, r13; e1, e2 sign-off |
@@ -174,21 +174,21 @@ folder on commit 3b46433; the frozen top's from r18 (`make engine-final`
 and `make signoff-engine`, then `make clock-report-engine` and `make
 flat-sta-engine` on its final files, with the flow of commit 2187cd3 from
 r16's repair round on the routed wires, as runs/r18_mend.rst describes;
-the other own checks of the top, scan-flush, metrics and withdrawn, are
-r16's and were not run on r18). The partition's ECO column comes from `make signoff-eco-slice`
+then `make scan-flush-engine`, `make metrics-engine` and `make
+withdrawn-engine` on the same files). The partition's ECO column comes from `make signoff-eco-slice`
 on the database of run e1 (signed off again on its rebuilt GDS alongside
 e2, SIGNOFF PASS, 29 checks) and from its ECO twins. The top's ECO column
 comes from run e2: `make eco-engine`, `make signoff-eco-engine` and `make
 signoff-own-eco` on the flow of commit de73cf7.
 
-| Check | lrc_slice (r11) | lrc_engine (r18; r16 where named) | lrc_slice ECO (e1) | lrc_engine ECO (e2) |
+| Check | lrc_slice (r11) | lrc_engine (r18) | lrc_slice ECO (e1) | lrc_engine ECO (e2) |
 |---|---|---|---|---|
 | `signoff run ... --record` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 29 checks (r16: electrical failed on 6, 4 and 4 pins) | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: 29 checks pass, electrical, slack, frozen, levels, routing, drc, lvs and ir among them; clocks fails (one port register 50.8 ps from the mean at FF) |
-| scan-flush | PASS, 8 chains of 311 to 312 flops | PASS on r16, 8 chains of 2,842 to 2,848 stages, 22,775 flops (not run on r18) | PASS, 8 chains of 311 to 312 flops | PASS, 8 chains of 2,842 to 2,848 stages, 22,775 flops |
+| scan-flush | PASS, 8 chains of 311 to 312 flops | PASS, 8 chains of 2,842 to 2,848 stages, 22,775 flops | PASS, 8 chains of 311 to 312 flops | PASS, 8 chains of 2,842 to 2,848 stages, 22,775 flops |
 | flat-sta | PASS at every mode and corner | PASS at every mode and corner: setup 0.0 ps at SS, hold +4.2 ps at FF in both modes; the load-less drivers are accepted | PASS, setup +54.9 ps at SS, hold +12.0 ps at FF | PASS at every mode and corner: setup 0.0 ps at SS and TT, hold +6.6 ps at FF in both modes |
 | clock-report | PASS, tree 250.6 ps from the pin | FAIL: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (100; r16: 99.4, 97.9 and 112.4 ps); trunk 187.5 to 192.8 ps (200), insertion 477.4 ps (590), partitions' trees 247.8 ps (300), control 326.1 ps (350) | PASS, tree 256.7 ps from the pin, skew 61.3 ps at SS | FAIL: core skew 103.3 ps at TT and 118.4 ps at FF, trunk to `u_slice2` 200.2 ps at SS; skew 98.2 ps at SS, insertion 485.7 ps, partitions' trees 254.9 ps, control 327.5 ps hold |
-| metrics | PASS, SLVT 1.7%, utilization 53.1% | PASS on r16, SLVT 4.9%, channels 11.72 and 11.88 um (not run on r18) | PASS, SLVT 1.8%, utilization 53.2% | PASS, SLVT 4.9%, channels 11.72 and 11.88 um |
-| withdrawn | 8 ICGx1, no AOI or OAI | none among 62,982 leaf instances (r16; not run on r18) | none among 25,820 leaf instances | none among 63,128 leaf instances |
+| metrics | PASS, SLVT 1.7%, utilization 53.1% | PASS, SLVT 4.9% (2,845 of 57,912 cells), channels 11.72 and 11.88 um | PASS, SLVT 1.8%, utilization 53.2% | PASS, SLVT 4.9%, channels 11.72 and 11.88 um |
+| withdrawn | 8 ICGx1, no AOI or OAI | none among 63,138 leaf instances | none among 25,820 leaf instances | none among 63,128 leaf instances |
 | xcheck | PASS | (one check of the RTL) | (the RTL is unchanged) | (the RTL is unchanged) |
 
 `signoff/pending` holds the misses, each with its figure.
