@@ -18,8 +18,10 @@ The ECO is not signed off: e2 passes 29 checks of its sign-off and misses
 one port register's clock arrival by 0.8 ps, and the project's clock report
 fails it on the core skew at TT and FF and on one partition's trunk at SS.
 Run e3 (runs/e3_engine_eco_trim.rst) keeps e2's route and runs the ECO's
-trim with the port registers aimed at 48 ps and a hold guard; on it,
-sign-off's clocks, slack and electrical checks pass (44.2 ps at FF).
+trim with the port registers aimed at 48 ps and a hold guard; it passes
+sign-off (SIGNOFF PASS, 30 checks; 44.2 ps at FF), and fails the project's
+flat timing (hold -3.4 ps at FF on five input-port paths) and clock report
+(skew 106.1, 103.2 and 118.2 ps).
 The frozen top has since moved to run r18, which passes its sign-off;
 the ECO has not yet been carried from r18.
 

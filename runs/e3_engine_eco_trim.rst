@@ -57,12 +57,43 @@ kept):
       port_skew/func/FF/clk_core  44.2 ps, core_rst_n_reg (e2: 50.8 ps)
       pending/*  nothing fails under the pending row lrc_engine_eco:clocks: remove the row
 
-Every clock item passes; the check fails only on the pending row, which
-is removed. The other 28 checks were not run on e3, nor were the ECO's
-own checks (``make signoff-own-eco``), so e3 is not signed off, and the
-ECO's flat clock report (engine-eco-flat-skew) stays at e2's figures. The
-trim's own figures put the core skew at 97.9 ps at SS and 114.8 ps at FF
-and the partition pins up to 200.0 ps at SS.
+Every clock item passes; the check failed only on the pending row, which
+is removed. The whole sign-off then ran with the row removed
+(``signoff run signoff/lrc_engine_eco.toml -j 12 --record``, 26 minutes):
+**SIGNOFF PASS lrc_engine_eco: 30 passed**; not applicable: antenna,
+rebuilt, faults, record.
+
+.. code-block:: text
+
+    electrical  slew/func/SS 0 pins over; worst place3937/A 0.2927 ns (at most 0.32)
+    clocks      port_skew/func/FF/clk_core 44.2 ps (at most 50), core_rst_n_reg; 0 of 1864 over
+    slack       setup/func/SS 0 ns; hold/func/FF +8.5 ps
+    routing     rules 0 violations
+    ir          drop/VDD 2.12%, drop/VSS 2.07%
+    power       643.5 mW on the workload at TT
+    mutants     29 of 30, control 19 of 20
+
+The trim's own figures put the core skew at 97.9 ps at SS and 114.8 ps at
+FF and the partition pins up to 200.0 ps at SS.
+
+Own checks on e3's final files (``make eco-clock-report-engine`` and
+``make eco-flat-sta-engine``, run side by side; the other ECO twins were
+not run on e3):
+
+- eco-flat-sta-engine: FAIL. Hold at FF is -3.4 ps (TNS -22.9 ps, 5
+  endpoints) in both modes, from input ports to the ingress registers
+  (``s_axis_tdata[5]`` to ``u_ingress.u_port.entry_q[0][5]_reg``); setup
+  0.0, +7.5 and +63.5 ps and hold +3.6 and +5.7 ps at SS and TT pass. e2
+  read +6.6 ps at FF. The trim's aim slowed the region of those registers,
+  and its hold guard judges hold with the partition's timing views at the
+  flow's port constraints, not flat, so it let the flat input hold fall
+  below zero.
+- eco-clock-report-engine: FAIL, core skew 106.1, 103.2 and 118.2 ps at
+  SS, TT and FF, trunk to ``u_slice2`` 200.2 ps at SS (e2: 98.2, 103.3
+  and 118.4 ps, the same trunk).
+
+So e3 passes the sign-off command and fails two of the project's own
+checks; neither e2 nor e3 closes the ECO.
 
 e3 starts from r16's final database, not from r18's, which the flow of
 this commit makes the frozen top; the ECO of r18 was started and stopped

@@ -29,10 +29,10 @@ lrc_engine_eco,core_area_um2,73297.5
 lrc_engine_eco,die_area_um2,74593.1
 lrc_engine_eco,excepted_endpoints,16
 lrc_engine_eco,exceptions,7
-lrc_engine_eco,hold_slack_ns,0.008595
+lrc_engine_eco,hold_slack_ns,0.003637
 lrc_engine_eco,max_delays_ns,8
 lrc_engine_eco,period_ns,1
-lrc_engine_eco,power_mw,643.604
+lrc_engine_eco,power_mw,643.524
 lrc_engine_eco,setup_slack_ns,0
 lrc_engine_eco,synth_cells,44338
 lrc_engine_eco,timed_endpoints,67157

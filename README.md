@@ -21,7 +21,7 @@ scale (runs/img/e3_lrc_engine_eco_final.png).
 
 ## Status
 
-The design is not signed off as a whole: the frozen partition and top pass sign-off, the top's ECO does not yet. Each figure below names the run that made
+The design is not signed off as a whole: the frozen partition and top pass sign-off, and so does an ECO of the top (e3), but from r16, not from the current frozen top, and the project's own clock report fails on both tops (the ECO's flat timing too). Each figure below names the run that made
 it. The frozen top's run r18 used the flow of commit 2187cd3 from r16's
 repair round (flow of commit 7fe613b), the top's ECO e2 the flow of
 commit de73cf7 and e3 e2's route with the trim of commit 2187cd3, and the
@@ -33,7 +33,7 @@ partition's runs the flow and RTL of commit 467e7b2 and later
 | lrc_slice, frozen | r11 | SIGNOFF PASS, 27 checks | at a release, mutants 25 of 30 |
 | lrc_slice, kit-update ECO | e1 (signed off again on its rebuilt GDS in e2) | SIGNOFF PASS, 29 checks | at a release, mutants 25 of 30 |
 | lrc_engine, frozen | r18 | SIGNOFF PASS, 29 checks | own clock report: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (limit 100; r16: 112.4 ps at FF alone) |
-| lrc_engine, kit-update ECO | e3 (e2's route, trim of commit 2187cd3) | clocks, slack and electrical pass (`--only`); the other checks not run on e3. e2 whole: SIGNOFF FAIL, 29 checks pass, clocks fails | e3 starts from r16, not r18; own clock report (e2): skew 103.3 ps at TT and 118.4 ps at FF, trunk 200.2 ps at SS |
+| lrc_engine, kit-update ECO | e3 (e2's route, trim of commit 2187cd3) | SIGNOFF PASS, 30 checks (e2: SIGNOFF FAIL on clocks) | e3 starts from r16, not r18; own flat timing: hold -3.4 ps at FF on 5 input-port paths; own clock report: skew 106.1, 103.2 and 118.2 ps, trunk 200.2 ps at SS |
 
 The frozen top (run r18, runs/r18_mend.rst) is r13's routed database
 after the repair round on its wires (r16's checkpoint), then two stages
@@ -96,7 +96,7 @@ far, each on the database named:
 | signoff/lrc_slice.toml | r11 | fails mutants alone, 25 of 30 against 85%, because a release counts the top-level bench alone (Open items) |
 | signoff/lrc_slice_eco.toml | e1, rebuilt | fails mutants alone, 25 of 30, for the same reason |
 | signoff/lrc_engine.toml | r16 | 29 checks pass, electrical fails (6, 4 and 4 slew pins); not yet run on r18, which passes sign-off |
-| signoff/lrc_engine_eco.toml | e2 | 30 checks pass, clocks fails (`core_rst_n_reg` 50.8 ps from the port registers' mean at FF); not run on e3 |
+| signoff/lrc_engine_eco.toml | e2 | 30 checks pass, clocks fails (`core_rst_n_reg` 50.8 ps from the port registers' mean at FF); not run on e3, which passes sign-off |
 
 ## Outline
 
@@ -227,9 +227,12 @@ Open items:
   ps after the port registers' mean at FF, so e2's clocks check failed.
   The ECO's trim now aims the port registers at 48 ps and keeps a clock
   move only if hold stays at or above its start or 0 ps: on e2's route
-  (run e3, runs/e3_engine_eco_trim.rst) it met the aim, and sign-off's
-  clocks, slack and electrical checks pass (44.2 ps at FF, hold passes);
-  the other checks and the ECO's own checks were not run on e3, and e3
+  (run e3, runs/e3_engine_eco_trim.rst) it met the aim, and e3 passes
+  sign-off (SIGNOFF PASS, 30 checks; 44.2 ps at FF). Its own flat timing
+  fails hold at FF by 3.4 ps on five paths from `s_axis_tdata` inputs to
+  the ingress registers, whose region the aim slowed (the guard reads
+  hold with the partition's views, not flat; e2: +6.6 ps), and its clock
+  report reads skew 106.1, 103.2 and 118.2 ps and the trunk 200.2 ps. e3
   starts from r16, not from r18. The ECO of r18 was started and stopped
   in its route to free memory for r18's polish route.
 - Mended in r18: pins over the 320 ps slew limit in the frozen top, 6 at
