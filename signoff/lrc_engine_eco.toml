@@ -98,13 +98,12 @@ reason = "registers are 32-bit words at word-aligned addresses, so the two low a
 # Frozen start
 # The start is the copy of the frozen routed database that the ECO read. The outline,
 # the partition pins, the macros and every start cell's place stay. The frozen top
-# holds no withdrawn cell (r11), so the swap changes nothing. A withdrawn cell that a
-# later frozen database holds is listed here from the swap stage's swapped.txt, with
-# the cells that the repair resizes and moves from the repair stage's changed_cells.txt.
+# holds no withdrawn cell (r11 to r18), so the swap changes nothing. A withdrawn cell
+# that a later frozen database holds is listed here under except, with a reason, from
+# the swap stage's swapped.txt, with the cells that the repair resizes and moves from
+# the repair stage's changed_cells.txt. On r18's final database (run e4) the repair
+# adds buffers and changes one cell's Vt in place, and moves no start cell, so nothing
+# is listed. (Run e2, from r16, resized and moved two drivers, wire18163 and wire18170.)
 [frozen]
 start = "build/lrc_engine_eco/start/lrc_engine.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "logic"]
-# The repair resizes two drivers at the west partition's edge from BUFx2 to BUFx3, one
-# site wider, and the detailed placer shifts each by 0.054 um among the locked cells.
-except = ["wire18163", "wire18170"]
-reason = "the repair resizes the drivers of two nets across the south-west partition whose loads were over the slew limit, and legalizes each beside its place"

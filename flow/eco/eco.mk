@@ -161,9 +161,11 @@ $(ECO_ENGINE)/swap/lrc_engine.odb: $(ECO_ENGINE)/start/lrc_engine.odb flow/eco/e
 	@cat $(@D)/report.txt
 
 # Repair every corner and mode around the frozen cells, legalize and route the changed nets globally
+# The core input ports' hold is repaired against a band of 15 ps (ECO_INPUT_HOLD_BAND), for
+# the flat timing's earlier reference of the port budgets (engine_repair.tcl gives the figures).
 $(ECO_ENGINE)/repair/lrc_engine.odb: $(ECO_ENGINE)/swap/lrc_engine.odb flow/eco/engine_repair.tcl $(ECO_ENGINE_SESSION)
 	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< ECO_SPEF=$(ECO_ENGINE)/swap/lrc_engine.spef \
-		ECO_SWAPPED=$(ECO_ENGINE)/swap/swapped.txt $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_repair.tcl
+		ECO_SWAPPED=$(ECO_ENGINE)/swap/swapped.txt ECO_INPUT_HOLD_BAND=15 $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_repair.tcl
 	@cat $(@D)/report.txt
 
 # Route the changed nets in detail
@@ -180,12 +182,15 @@ $(ECO_ENGINE)/route/lrc_engine.odb: $(ECO_ENGINE)/repair/lrc_engine.odb flow/eco
 # the mean at FF. Each move is kept only if hold in both modes stays at or above its
 # start or 0 ps: on e2's routed database, without that guard, the moves that met the aim
 # left hold at SS at -1.9 ps; with it, a probe of the stage met the aim (48.0 ps at FF,
-# 35.5 ps at SS) with hold at +3.6 ps.
+# 35.5 ps at SS) with hold at +3.6 ps. That trim (run e3) left the input ports' hold
+# 3.4 ps short in flat timing, whose reference for the port budgets is the mean over the
+# partitions' flops too, so the stage also keeps the input ports' hold above that
+# difference (TRIM_INPUT_HOLD; trim.tcl says how).
 ECO_SLICE_REPORT := $(ECO_SLICE)/final/report.txt
 
 $(ECO_ENGINE)/trim/lrc_engine.odb: $(ECO_ENGINE)/route/lrc_engine.odb flow/engine/trim.tcl flow/engine/trim_common.tcl \
 		$(ECO_ENGINE_SESSION) $(ECO_SLICE_REPORT)
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) TRIM_START=$(ECO_ENGINE)/route/lrc_engine TRIM_DIR=$(@D) TRIM_PORT_LIMIT=48 \
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) TRIM_START=$(ECO_ENGINE)/route/lrc_engine TRIM_DIR=$(@D) TRIM_PORT_LIMIT=48 TRIM_INPUT_HOLD=1 \
 		ENGINE_SLICE_REPORT=$(ECO_SLICE_REPORT) $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/engine/trim.tcl
 	@cat $(@D)/report.txt
 

@@ -113,6 +113,31 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 # The buffer share is capped at 10% of the cells, so that a hold miss of the frozen
 # tree stays a visible miss and does not turn into a rebuilt netlist.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+# Hold band on the core input ports, in ps, given by ECO_INPUT_HOLD_BAND alone
+# This session and sign-off take the port budgets' reference at the mean clock arrival
+# of the top's own registers. The project's flat timing takes it over the partitions'
+# flops as well, which arrive earlier, so an input port's hold is less there by the
+# difference of the two means: 17.3, 18.1 and 18.8 ps at SS, TT and FF in e3's flat clock
+# report (283.0 against 301.8 ps at FF), where five s_axis_tdata paths failed hold at FF
+# by 3.4 ps. With the band, the input ports' paths are repaired against a minimum input
+# delay lowered by the band, and the constraints are read again after it. The frozen
+# chain's mend stage runs without it.
+if {[info exists ::env(ECO_INPUT_HOLD_BAND)]} {
+    set band $::env(ECO_INPUT_HOLD_BAND)
+    if {![info exists ::core_inputs] || ![info exists ::core_clock]} {
+        error "repair: the constraints define no core_inputs or core_clock for the input ports' hold band"
+    }
+    set_input_delay {*}$::core_clock -min [expr {-$band}] $::core_inputs
+    foreach corner $corners {
+        puts "repair: input ports' hold band of $band ps, worst hold at $corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner min]]] ps with the band"
+    }
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+    foreach corner $corners {
+        puts "repair: worst hold at $corner [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $corner min]]] ps with the band after its repair"
+    }
+    read_checked_sdc $func_sdc
+}
 unset_case_analysis [get_ports scan_en]
 read_checked_sdc $shift_sdc
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10

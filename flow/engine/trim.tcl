@@ -70,12 +70,14 @@ set offsets [dict create]
 set handle [open $::env(ENGINE_SLICE_REPORT)]
 set partition_text [read $handle]
 close $handle
+set partition_means [dict create]
 foreach corner $corners {
-    if {![regexp "clk_core insertion at $corner over all \\d+ sinks: min (\[\\d.\]+) ps, max (\[\\d.\]+) ps" \
-            $partition_text -> low high]} {
+    if {![regexp "clk_core insertion at $corner over all (\\d+) sinks: min (\[\\d.\]+) ps, max (\[\\d.\]+) ps, mean (\[\\d.\]+) ps" \
+            $partition_text -> partition_sinks low high partition_mean]} {
         error "trim: $::env(ENGINE_SLICE_REPORT) gives no insertion at $corner"
     }
     dict set offsets $corner [list $low $high]
+    dict set partition_means $corner $partition_mean
 }
 
 # The tree from the core clock port: each buffer's parent, and each sink's chain of buffers
@@ -292,6 +294,87 @@ foreach corner $corners {
 # which stopped the stage at its end. After twelve refusals the balance ends.
 set hold_floor [expr {min(0.0, [worst_of [slacks] hold])}]
 puts $report [format "balance: hold floor %.1f ps" $hold_floor]
+
+# Input ports' hold as the flat timing reads it, with TRIM_INPUT_HOLD alone
+# The port budgets count from the register nearest the mean clock arrival. This session
+# and sign-off take the mean over the top's own registers; the project's flat timing over
+# the partitions' flops too, which arrive earlier, so the input ports' hold is less there
+# by the difference of the two means (18.8 ps at FF in e3's flat clock report, where five
+# s_axis_tdata paths failed hold by 3.4 ps after the ECO's trim had passed them). The
+# difference is estimated here from the top's sinks and each partition's pin plus its
+# mean insertion from its own report, over its sink count. A move, or a setup swap, that
+# takes the input ports' hold at a corner below that difference plus 2 ps, or below its
+# start where that is lower, is refused.
+set input_guard [info exists ::env(TRIM_INPUT_HOLD)]
+proc flat_offsets {} {
+    set offsets [dict create]
+    foreach corner $::corners {
+        set top_sum 0.0
+        set top_count 0
+        set flat_sum 0.0
+        set flat_count 0
+        foreach value [dict get $::arrival $corner] sink $::sinks {
+            if {[lindex $sink 1]} {
+                set flat_sum [expr {$flat_sum + $::partition_sinks * ($value + [dict get $::partition_means $corner])}]
+                incr flat_count $::partition_sinks
+            } else {
+                set top_sum [expr {$top_sum + $value}]
+                incr top_count
+                set flat_sum [expr {$flat_sum + $value}]
+                incr flat_count
+            }
+        }
+        dict set offsets $corner [expr {$top_sum / $top_count - $flat_sum / $flat_count}]
+    }
+    return $offsets
+}
+proc input_hold {} {
+    sta::worst_slack_cmd min
+    set found [dict create]
+    foreach corner $::corners {
+        set worst 1e9
+        foreach end [find_timing_paths -from $::core_inputs -path_delay min -corner $corner \
+                -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
+        }
+        if {$worst == 1e9} {
+            error "trim: no hold path from the core input ports at $corner"
+        }
+        dict set found $corner $worst
+    }
+    return $found
+}
+# Give "" if the input ports' hold stands at every corner with the change in place, else
+# the first failing corner's figures. The difference of the means moves with the clock:
+# the sinks below the changed buffers (indexes) are read again for it.
+proc input_hold_refused {indexes} {
+    if {!$::input_guard} {
+        return ""
+    }
+    set saved $::arrival
+    read_arrivals $indexes
+    set offsets [flat_offsets]
+    set ::arrival $saved
+    set now [input_hold]
+    foreach corner $::corners {
+        set floor [expr {min([dict get $::input_start $corner], [dict get $offsets $corner] + 2.0)}]
+        if {[dict get $now $corner] < $floor - 0.05} {
+            return [format "input ports' hold %.1f ps at %s against %.1f ps" [dict get $now $corner] $corner $floor]
+        }
+    }
+    return ""
+}
+if {$input_guard} {
+    if {![info exists ::core_inputs]} {
+        error "trim: the constraints define no core_inputs for the input ports' hold guard"
+    }
+    set flat_start [flat_offsets]
+    set input_start [input_hold]
+    foreach corner $corners {
+        puts $report [format "balance: input ports' hold at %s %.1f ps, flat mean %.1f ps earlier" \
+            $corner [dict get $input_start $corner] [dict get $flat_start $corner]]
+    }
+}
 set refused 0
 set max_refused 12
 set moves 0
@@ -400,16 +483,25 @@ while {$moves < $max_moves && $current > $skew_target} {
             swap_vt [lindex $change 0] [lindex $change 2]
         }
         set hold [worst_of [slacks] hold]
+        set input_reason ""
         if {$hold >= $hold_floor} {
-            set best [list $name $way $changes]
-            break
+            set input_reason [input_hold_refused [dict get $below $name]]
+            if {$input_reason eq ""} {
+                set best [list $name $way $changes]
+                break
+            }
         }
         foreach change $changes {
             swap_vt [lindex $change 0] [lindex $change 1]
         }
         incr refused
-        puts $report [format "balance: %s and %d buffers %s refused, hold %.1f ps against %.1f ps" $name \
-            [expr {[llength $changes] - 1}] $way $hold $hold_floor]
+        if {$input_reason ne ""} {
+            puts $report [format "balance: %s and %d buffers %s refused, %s" $name \
+                [expr {[llength $changes] - 1}] $way $input_reason]
+        } else {
+            puts $report [format "balance: %s and %d buffers %s refused, hold %.1f ps against %.1f ps" $name \
+                [expr {[llength $changes] - 1}] $way $hold $hold_floor]
+        }
         if {$refused >= $max_refused} {
             break
         }
@@ -526,6 +618,13 @@ for {set round 0} {$round < 40} {incr round} {
     }
     lassign $best inst vt to
     swap_vt $inst $to
+    set input_reason [input_hold_refused {}]
+    if {$input_reason ne ""} {
+        swap_vt $inst $vt
+        lappend stuck [get_full_name $pin]
+        puts $report [format "setup: %s %s -> %s for %s refused, %s" [$inst getName] $vt $to [get_full_name $pin] $input_reason]
+        continue
+    }
     lappend setup_swaps [list [$inst getName] $vt $to]
     puts $report [format "setup: %s %s -> %s, %s from %.1f to %.1f ps" [$inst getName] $vt $to [get_full_name $pin] $now $best_slack]
 }
@@ -537,6 +636,15 @@ foreach swap $setup_swaps {
 close $channel
 set balanced_counts [slacks]
 puts $report "after balance and setup swaps: $balanced_counts"
+if {$input_guard} {
+    set flat_end [flat_offsets]
+    set input_end [input_hold]
+    foreach corner $corners {
+        puts $report [format "input ports' hold at %s %.1f ps, flat mean %.1f ps earlier, so about %.1f ps in flat timing" \
+            $corner [dict get $input_end $corner] [dict get $flat_end $corner] \
+            [expr {[dict get $input_end $corner] - [dict get $flat_end $corner]}]]
+    }
+}
 
 # ---------------------------------------------------------------- hold
 # A hold repair would need new wires, and a route in this session would first end the
