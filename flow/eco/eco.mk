@@ -10,7 +10,19 @@ KIT_UPDATE_INPUTS := flow/eco/kit_update.py scripts/withdrawn_cells.py
 # The installed kit stays as it is, so that the frozen databases still build.
 kit-update: $(KIT_UPDATE)/report.txt
 
-$(KIT_UPDATE)/report.txt: $(KIT_UPDATE_INPUTS)
+# Stage hashes
+# Every ECO stage rebuilds when the hash of its inputs' content changes, as the frozen
+# stages do, so that a fresh checkout with new file dates rebuilds nothing. A stage's hash
+# takes in the hash of the stage before it in place of that stage's checkpoint; the ECO's
+# start takes in the frozen database by its content.
+ECO_TOOL_TEXT = --text "$(OPENROAD_VERSION)"
+KIT_UPDATE_KIT := $(sort $(wildcard $(KIT)/lib/NLDM/*)) $(sort $(wildcard $(KIT)/lef/*.lef)) $(KIT)/setRC.tcl \
+	$(KIT)/rcx_patterns.rules
+
+$(KIT_UPDATE)/inputs.sha: FORCE
+	@$(HASH) $@ $(KIT_UPDATE_INPUTS) $(KIT_UPDATE_KIT) --text "$(KIT_GROUPS)"
+
+$(KIT_UPDATE)/report.txt: $(KIT_UPDATE)/inputs.sha
 	@mkdir -p $(@D)
 	$(KIT_UPDATE_RUN) --kit $(KIT) --out $(KIT_UPDATE) --groups $(KIT_GROUPS) | tee $@.partial
 	mv $@.partial $@
@@ -54,39 +66,59 @@ ECO_SLICE := build/lrc_slice_eco
 ECO_SLICE_FROZEN ?= $(SLICE)/final/lrc_slice.odb
 ECO_SLICE_ENV = LEVEL=lrc_slice SETTINGS=$(SLICE_SETTINGS) STAGE_DIR=$(@D) CORNERS="SS TT FF" THREADS=4 \
 	KIT_COPY=$(KIT_UPDATE) KIT_UPDATE=$(KIT_UPDATE)
-ECO_SLICE_TCL := $(COMMON_TCL) flow/common/figures.tcl $(SLICE_SETTINGS) $(SLICE_SDC) $(KIT_UPDATE)/report.txt
 ECO_SLICE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT_UPDATE)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(KIT_UPDATE)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_UPDATE)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	$(KIT)/lef/fakeregfile_64x64.lef
 
+ECO_SLICE_TCL_SOURCES := $(COMMON_TCL) flow/common/figures.tcl $(SLICE_SETTINGS) $(SLICE_SDC)
+ECO_SLICE_TOOL_TEXT = $(ECO_TOOL_TEXT) --text "threads 4"
+
 eco-slice: $(ECO_SLICE)/final/lrc_slice.odb $(ECO_SLICE)/final/lrc_slice.gds
 eco-slice-route: $(ECO_SLICE)/repair/lrc_slice.odb
 
+$(ECO_SLICE)/start/inputs.sha: $(ECO_SLICE_FROZEN) FORCE
+	@$(HASH) $@ $(ECO_SLICE_FROZEN)
+
+$(ECO_SLICE)/swap/inputs.sha: $(ECO_SLICE)/start/inputs.sha $(KIT_UPDATE)/inputs.sha FORCE
+	@$(HASH) $@ $(filter %.sha,$^) flow/eco/slice_swap.tcl $(ECO_SLICE_TCL_SOURCES) $(ECO_SLICE_TOOL_TEXT)
+
+$(ECO_SLICE)/repair/inputs.sha: $(ECO_SLICE)/swap/inputs.sha FORCE
+	@$(HASH) $@ $< flow/eco/slice_repair.tcl $(ECO_SLICE_TCL_SOURCES) $(ECO_SLICE_TOOL_TEXT)
+
+$(ECO_SLICE)/final/inputs.sha: $(ECO_SLICE)/repair/inputs.sha FORCE
+	@$(HASH) $@ $< flow/eco/slice_final.tcl $(ECO_SLICE_TCL_SOURCES) $(ECO_SLICE_TOOL_TEXT)
+
+$(ECO_SLICE)/gds/inputs.sha: $(ECO_SLICE)/final/inputs.sha FORCE
+	@$(HASH) $@ $< flow/common/stream_gds.py --text "$(KLAYOUT_VERSION)"
+
 # Copy the frozen database, so that closure may rebuild it while the ECO runs
-$(ECO_SLICE)/start/lrc_slice.odb: $(ECO_SLICE_FROZEN)
+$(ECO_SLICE)/start/lrc_slice.odb: $(ECO_SLICE)/start/inputs.sha
 	@mkdir -p $(@D)
-	cp $< $@.partial
+	cp $(ECO_SLICE_FROZEN) $@.partial
 	mv $@.partial $@
 	sha256sum $@ | tee $(@D)/sha256.txt
 
 # Swap the withdrawn cells in place and extract the frozen wires with the updated rules
-$(ECO_SLICE)/swap/lrc_slice.odb: $(ECO_SLICE)/start/lrc_slice.odb flow/eco/slice_swap.tcl $(KIT_UPDATE)/report.txt
-	$(RUN_STAGE) $(@D) env $(ECO_SLICE_ENV) STAGE_INPUT=$< $(OPENROAD) flow/eco/slice_swap.tcl
+$(ECO_SLICE)/swap/lrc_slice.odb: $(ECO_SLICE)/swap/inputs.sha | $(ECO_SLICE)/start/lrc_slice.odb $(KIT_UPDATE)/report.txt
+	$(RUN_STAGE) $(@D) env $(ECO_SLICE_ENV) STAGE_INPUT=$(ECO_SLICE)/start/lrc_slice.odb $(OPENROAD) flow/eco/slice_swap.tcl
 	@cat $(@D)/swapped.txt
 
 # Repair every corner and mode around the frozen cells and route the changed nets
-$(ECO_SLICE)/repair/lrc_slice.odb: $(ECO_SLICE)/swap/lrc_slice.odb flow/eco/slice_repair.tcl $(ECO_SLICE_TCL)
-	$(RUN_STAGE) $(@D) env $(ECO_SLICE_ENV) STAGE_INPUT=$< ECO_SPEF=$(ECO_SLICE)/swap/lrc_slice.spef \
+$(ECO_SLICE)/repair/lrc_slice.odb: $(ECO_SLICE)/repair/inputs.sha | $(ECO_SLICE)/swap/lrc_slice.odb
+	$(RUN_STAGE) $(@D) env $(ECO_SLICE_ENV) STAGE_INPUT=$(ECO_SLICE)/swap/lrc_slice.odb ECO_SPEF=$(ECO_SLICE)/swap/lrc_slice.spef \
 		ECO_SWAPPED=$(ECO_SLICE)/swap/swapped.txt $(OPENROAD) flow/eco/slice_repair.tcl
 	@cat $(@D)/report.txt
 
 # Fill, write the final views and extract them
-$(ECO_SLICE)/final/lrc_slice.odb: $(ECO_SLICE)/repair/lrc_slice.odb flow/eco/slice_final.tcl $(ECO_SLICE_TCL)
-	$(RUN_STAGE) $(@D) env $(ECO_SLICE_ENV) STAGE_INPUT=$< $(OPENROAD) flow/eco/slice_final.tcl
+$(ECO_SLICE)/final/lrc_slice.odb: $(ECO_SLICE)/final/inputs.sha | $(ECO_SLICE)/repair/lrc_slice.odb
+	$(RUN_STAGE) $(@D) env $(ECO_SLICE_ENV) STAGE_INPUT=$(ECO_SLICE)/repair/lrc_slice.odb $(OPENROAD) flow/eco/slice_final.tcl
 	@cat $(@D)/report.txt
 
+# The final stage's report, which the top's ECO trim reads for the partition's insertion
+$(ECO_SLICE)/final/report.txt: $(ECO_SLICE)/final/lrc_slice.odb ;
+
 # Stream the ECO layout with the updated cell abstracts
-$(ECO_SLICE)/final/lrc_slice.gds: $(ECO_SLICE)/final/lrc_slice.odb flow/common/stream_gds.py
+$(ECO_SLICE)/final/lrc_slice.gds: $(ECO_SLICE)/gds/inputs.sha | $(ECO_SLICE)/final/lrc_slice.odb
 	$(RUN_STAGE) $(ECO_SLICE)/gds env $(PYTHON_EXE) flow/common/stream_gds.py $(ECO_SLICE)/final/lrc_slice.def $@ \
 		--technology $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(ECO_SLICE_LEFS)) $(addprefix --cells ,$(SLICE_CELL_GDS)) \
 		--allow-empty fakeregfile_64x64
@@ -111,13 +143,21 @@ ECO_ENGINE_LIBS ?= $(ECO_ENGINE)/lib
 # The top's ECO routes the whole die in detail, as the frozen flow does, on as many threads
 ECO_ENGINE_THREADS := 12
 ECO_SLICE_FINAL := $(ECO_SLICE)/final/lrc_slice.odb
+ECO_SLICE_REPORT := $(ECO_SLICE)/final/report.txt
+ECO_ENGINE_CASE := $(ECO_ENGINE)/remap_case
+# Band of the core input ports' hold repair and the trim's aim for the port registers, in ps
+ECO_INPUT_HOLD_BAND := 15
+ECO_TRIM_PORT_LIMIT := 48
 ECO_ENGINE_VIEW_ENV = ENGINE_BUILD=$(ECO_ENGINE_VIEWS:/views=) ENGINE_LIBS=$(ECO_ENGINE_LIBS) ENGINE_PLATFORM=$(KIT_UPDATE) \
 	ENGINE_THREADS=$(ECO_ENGINE_THREADS) ENGINE_SLICE_ODB=$(ECO_SLICE_FINAL)
 ECO_ENGINE_ENV = $(ECO_ENGINE_VIEW_ENV) KIT_UPDATE=$(KIT_UPDATE) STAGE_DIR=$(@D) ECO_SLICE_LEF=$(ECO_ENGINE_VIEWS)/lrc_slice.lef
 ECO_ENGINE_SLICE_LIBS := $(foreach corner,SS TT FF,$(ECO_ENGINE_VIEWS)/lrc_slice_$(corner).lib)
 ECO_ENGINE_SESSION := flow/engine/session.tcl flow/engine/reroute.tcl flow/engine/tree.tcl flow/engine/engine_kit.tcl flow/common/figures.tcl \
-	flow/common/checks.tcl constraints/lrc_engine.func.sdc constraints/lrc_engine.shift.sdc $(ECO_ENGINE_SLICE_LIBS) \
-	$(ECO_ENGINE_LIBS)/.done $(KIT_UPDATE)/report.txt
+	flow/common/checks.tcl constraints/lrc_engine.func.sdc constraints/lrc_engine.shift.sdc
+ECO_ENGINE_TOOL_TEXT = $(ECO_TOOL_TEXT) --text "threads $(ECO_ENGINE_THREADS)"
+# Keys of the stages' generated inputs: the updated kit and the partition's ECO views by their content
+ECO_ENGINE_KEYS := $(KIT_UPDATE)/inputs.sha $(ECO_ENGINE_VIEWS)/lrc_slice.lef $(ECO_ENGINE_SLICE_LIBS)
+ECO_ENGINE_READY := $(KIT_UPDATE)/report.txt $(ECO_ENGINE_LIBS)/.done $(ECO_ENGINE_VIEWS)/lrc_slice.lef $(ECO_ENGINE_SLICE_LIBS)
 ECO_ENGINE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_UPDATE)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef $(ECO_ENGINE_VIEWS)/lrc_slice.lef
 
@@ -128,49 +168,90 @@ eco-engine-route: $(ECO_ENGINE)/route/lrc_engine.odb
 eco-engine-trim: $(ECO_ENGINE)/trim/lrc_engine.odb
 eco-engine: $(ECO_ENGINE)/final/lrc_engine.odb $(ECO_ENGINE)/final/lrc_engine.gds
 
+# Stage hashes, as the partition's ECO stages'
+$(ECO_ENGINE_LIBS)/inputs.sha: $(KIT_UPDATE)/inputs.sha FORCE
+	@$(HASH) $@ $< $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(KIT)/lib/NLDM/$(macro).lib)
+
+$(ECO_ENGINE_VIEWS)/abstract.sha: $(ECO_SLICE)/final/inputs.sha FORCE
+	@$(HASH) $@ $< flow/engine/abstract.tcl $(ECO_ENGINE_TOOL_TEXT)
+
+$(ECO_ENGINE_VIEWS)/timing.sha: $(ECO_SLICE)/final/inputs.sha $(ECO_ENGINE_LIBS)/inputs.sha FORCE
+	@$(HASH) $@ $(filter %.sha,$^) flow/engine/timing_view.tcl flow/engine/engine_kit.tcl flow/engine/bus_liberty.py \
+		constraints/lrc_slice.func.sdc $(ECO_ENGINE_TOOL_TEXT)
+
+$(ECO_ENGINE)/start/inputs.sha: $(ECO_ENGINE_FROZEN) FORCE
+	@$(HASH) $@ $(ECO_ENGINE_FROZEN) $(basename $(ECO_ENGINE_FROZEN)).v
+
+$(ECO_ENGINE)/swap/inputs.sha: $(ECO_ENGINE)/start/inputs.sha $(ECO_ENGINE_KEYS) FORCE
+	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) flow/eco/engine_swap.tcl $(ECO_ENGINE_SESSION) $(ECO_ENGINE_TOOL_TEXT)
+
+$(ECO_ENGINE)/repair/inputs.sha: $(ECO_ENGINE)/swap/inputs.sha $(ECO_ENGINE_KEYS) FORCE
+	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) flow/eco/engine_repair.tcl $(ECO_ENGINE_SESSION) --text "band $(ECO_INPUT_HOLD_BAND)" $(ECO_ENGINE_TOOL_TEXT)
+
+$(ECO_ENGINE)/route/inputs.sha: $(ECO_ENGINE)/repair/inputs.sha $(ECO_ENGINE_KEYS) FORCE
+	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) flow/eco/engine_route.tcl $(ECO_ENGINE_SESSION) $(ECO_ENGINE_TOOL_TEXT)
+
+$(ECO_ENGINE)/trim/inputs.sha: $(ECO_ENGINE)/route/inputs.sha $(ECO_ENGINE_KEYS) $(ECO_SLICE_REPORT) FORCE
+	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) $(ECO_SLICE_REPORT) flow/engine/trim.tcl flow/engine/trim_common.tcl \
+		$(ECO_ENGINE_SESSION) --text "port limit $(ECO_TRIM_PORT_LIMIT), input hold" $(ECO_ENGINE_TOOL_TEXT)
+
+$(ECO_ENGINE)/final/inputs.sha: $(ECO_ENGINE)/trim/inputs.sha $(ECO_ENGINE_KEYS) FORCE
+	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) flow/eco/engine_final.tcl $(ECO_ENGINE_SESSION) $(ECO_ENGINE_TOOL_TEXT)
+
+$(ECO_ENGINE)/gds/inputs.sha: $(ECO_ENGINE)/final/inputs.sha $(ECO_SLICE)/gds/inputs.sha FORCE
+	@$(HASH) $@ $(filter %.sha,$^) flow/common/stream_gds.py --text "$(KLAYOUT_VERSION)"
+
+$(ECO_ENGINE)/image/inputs.sha: $(ECO_ENGINE)/final/inputs.sha FORCE
+	@$(HASH) $@ $< flow/common/layout_image.py --text "$(KLAYOUT_VERSION)"
+
+$(ECO_ENGINE_CASE)/frozen/inputs.sha: $(ECO_ENGINE)/start/inputs.sha $(ECO_ENGINE_KEYS) FORCE
+	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) flow/eco/engine_remap_case.tcl $(ECO_ENGINE_SESSION) $(ECO_ENGINE_TOOL_TEXT)
+
+$(ECO_ENGINE_CASE)/swap/inputs.sha: $(ECO_ENGINE_CASE)/frozen/inputs.sha $(ECO_ENGINE_KEYS) FORCE
+	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) flow/eco/engine_swap.tcl $(ECO_ENGINE_SESSION) $(ECO_ENGINE_TOOL_TEXT)
+
 # Updated Liberty of the cells beside the kit's RAM views
-$(ECO_ENGINE_LIBS)/.done: $(KIT_UPDATE)/report.txt
+$(ECO_ENGINE_LIBS)/.done: $(ECO_ENGINE_LIBS)/inputs.sha | $(KIT_UPDATE)/report.txt
 	@mkdir -p $(@D)
 	for lib in $(KIT_UPDATE)/lib/*.lib; do ln -sf $$(realpath $$lib) $(@D)/; done
 	for macro in fakeram_256x128 fakeram_256x64 fakeregfile_64x64; do cp $(KIT)/lib/NLDM/$$macro.lib $(@D)/; done
 	touch $@
 
 # Partition's ECO abstract and timing views, one session each
-$(ECO_ENGINE_VIEWS)/lrc_slice.lef: $(ECO_SLICE_FINAL) flow/engine/abstract.tcl
+$(ECO_ENGINE_VIEWS)/lrc_slice.lef: $(ECO_ENGINE_VIEWS)/abstract.sha | $(ECO_SLICE_FINAL)
 	@mkdir -p $(@D)
 	env $(ECO_ENGINE_VIEW_ENV) $(OPENROAD) -threads $(ECO_ENGINE_THREADS) -log $(@D)/abstract.log flow/engine/abstract.tcl
 
-$(ECO_ENGINE_SLICE_LIBS): $(ECO_ENGINE_VIEWS)/lrc_slice_%.lib: $(ECO_SLICE_FINAL) flow/engine/timing_view.tcl \
-		flow/engine/bus_liberty.py constraints/lrc_slice.func.sdc $(ECO_ENGINE_LIBS)/.done
+$(ECO_ENGINE_SLICE_LIBS): $(ECO_ENGINE_VIEWS)/lrc_slice_%.lib: $(ECO_ENGINE_VIEWS)/timing.sha | $(ECO_SLICE_FINAL) \
+		$(ECO_ENGINE_LIBS)/.done
 	@mkdir -p $(@D)
 	env $(ECO_ENGINE_VIEW_ENV) ENGINE_CORNER=$* $(OPENROAD) -threads $(ECO_ENGINE_THREADS) -log $(@D)/$*.log \
 		flow/engine/timing_view.tcl
 
 # Copy the frozen database and netlist, so that closure may rebuild them while the ECO runs
-$(ECO_ENGINE)/start/lrc_engine.odb: $(ECO_ENGINE_FROZEN)
+$(ECO_ENGINE)/start/lrc_engine.odb: $(ECO_ENGINE)/start/inputs.sha
 	@mkdir -p $(@D)
-	cp $(basename $<).v $(@D)/lrc_engine.v
-	cp $< $@.partial
+	cp $(basename $(ECO_ENGINE_FROZEN)).v $(@D)/lrc_engine.v
+	cp $(ECO_ENGINE_FROZEN) $@.partial
 	mv $@.partial $@
 	sha256sum $@ $(@D)/lrc_engine.v | tee $(@D)/sha256.txt
 
 # Swap the withdrawn cells in place or remap them, and extract the frozen wires with the updated rules
-$(ECO_ENGINE)/swap/lrc_engine.odb: $(ECO_ENGINE)/start/lrc_engine.odb flow/eco/engine_swap.tcl $(KIT_UPDATE)/report.txt \
-		$(ECO_ENGINE_VIEWS)/lrc_slice.lef
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_swap.tcl
+$(ECO_ENGINE)/swap/lrc_engine.odb: $(ECO_ENGINE)/swap/inputs.sha | $(ECO_ENGINE)/start/lrc_engine.odb $(ECO_ENGINE_READY)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$(ECO_ENGINE)/start/lrc_engine.odb $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_swap.tcl
 	@cat $(@D)/report.txt
 
 # Repair every corner and mode around the frozen cells, legalize and route the changed nets globally
 # The core input ports' hold is repaired against a band of 15 ps (ECO_INPUT_HOLD_BAND), for
 # the flat timing's earlier reference of the port budgets (engine_repair.tcl gives the figures).
-$(ECO_ENGINE)/repair/lrc_engine.odb: $(ECO_ENGINE)/swap/lrc_engine.odb flow/eco/engine_repair.tcl $(ECO_ENGINE_SESSION)
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< ECO_SPEF=$(ECO_ENGINE)/swap/lrc_engine.spef \
-		ECO_SWAPPED=$(ECO_ENGINE)/swap/swapped.txt ECO_INPUT_HOLD_BAND=15 $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_repair.tcl
+$(ECO_ENGINE)/repair/lrc_engine.odb: $(ECO_ENGINE)/repair/inputs.sha | $(ECO_ENGINE)/swap/lrc_engine.odb $(ECO_ENGINE_READY)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$(ECO_ENGINE)/swap/lrc_engine.odb ECO_SPEF=$(ECO_ENGINE)/swap/lrc_engine.spef \
+		ECO_SWAPPED=$(ECO_ENGINE)/swap/swapped.txt ECO_INPUT_HOLD_BAND=$(ECO_INPUT_HOLD_BAND) $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_repair.tcl
 	@cat $(@D)/report.txt
 
 # Route the changed nets in detail
-$(ECO_ENGINE)/route/lrc_engine.odb: $(ECO_ENGINE)/repair/lrc_engine.odb flow/eco/engine_route.tcl $(ECO_ENGINE_SESSION)
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< ECO_REROUTED=$(ECO_ENGINE)/repair/rerouted.txt \
+$(ECO_ENGINE)/route/lrc_engine.odb: $(ECO_ENGINE)/route/inputs.sha | $(ECO_ENGINE)/repair/lrc_engine.odb $(ECO_ENGINE_READY)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$(ECO_ENGINE)/repair/lrc_engine.odb ECO_REROUTED=$(ECO_ENGINE)/repair/rerouted.txt \
 		$(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_route.tcl
 	@cat $(@D)/report.txt
 
@@ -186,21 +267,18 @@ $(ECO_ENGINE)/route/lrc_engine.odb: $(ECO_ENGINE)/repair/lrc_engine.odb flow/eco
 # 3.4 ps short in flat timing, whose reference for the port budgets is the mean over the
 # partitions' flops too, so the stage also keeps the input ports' hold above that
 # difference (TRIM_INPUT_HOLD; trim.tcl says how).
-ECO_SLICE_REPORT := $(ECO_SLICE)/final/report.txt
-
-$(ECO_ENGINE)/trim/lrc_engine.odb: $(ECO_ENGINE)/route/lrc_engine.odb flow/engine/trim.tcl flow/engine/trim_common.tcl \
-		$(ECO_ENGINE_SESSION) $(ECO_SLICE_REPORT)
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) TRIM_START=$(ECO_ENGINE)/route/lrc_engine TRIM_DIR=$(@D) TRIM_PORT_LIMIT=48 TRIM_INPUT_HOLD=1 \
+$(ECO_ENGINE)/trim/lrc_engine.odb: $(ECO_ENGINE)/trim/inputs.sha | $(ECO_ENGINE)/route/lrc_engine.odb $(ECO_ENGINE_READY)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) TRIM_START=$(ECO_ENGINE)/route/lrc_engine TRIM_DIR=$(@D) TRIM_PORT_LIMIT=$(ECO_TRIM_PORT_LIMIT) TRIM_INPUT_HOLD=1 \
 		ENGINE_SLICE_REPORT=$(ECO_SLICE_REPORT) $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/engine/trim.tcl
 	@cat $(@D)/report.txt
 
 # Fill, write the final views and extract them with the updated rules
-$(ECO_ENGINE)/final/lrc_engine.odb: $(ECO_ENGINE)/trim/lrc_engine.odb flow/eco/engine_final.tcl $(ECO_ENGINE_SESSION)
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_final.tcl
+$(ECO_ENGINE)/final/lrc_engine.odb: $(ECO_ENGINE)/final/inputs.sha | $(ECO_ENGINE)/trim/lrc_engine.odb $(ECO_ENGINE_READY)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$(ECO_ENGINE)/trim/lrc_engine.odb $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_final.tcl
 	@cat $(@D)/report.txt
 
 # Stream the ECO layout with the updated cell abstracts and the partition's ECO layout
-$(ECO_ENGINE)/final/lrc_engine.gds: $(ECO_ENGINE)/final/lrc_engine.odb flow/common/stream_gds.py $(ECO_SLICE)/final/lrc_slice.gds
+$(ECO_ENGINE)/final/lrc_engine.gds: $(ECO_ENGINE)/gds/inputs.sha | $(ECO_ENGINE)/final/lrc_engine.odb $(ECO_SLICE)/final/lrc_slice.gds
 	$(RUN_STAGE) $(ECO_ENGINE)/gds env $(PYTHON_EXE) flow/common/stream_gds.py $(ECO_ENGINE)/final/lrc_engine.def $@ \
 		--technology $(KIT)/KLayout/asap7.lyt $(addprefix --lef ,$(ECO_ENGINE_LEFS)) \
 		$(addprefix --cells ,$(ENGINE_CELL_GDS) $(ECO_SLICE)/final/lrc_slice.gds) --allow-empty 'fake.*'
@@ -209,7 +287,7 @@ $(ECO_ENGINE)/final/lrc_engine.gds: $(ECO_ENGINE)/final/lrc_engine.odb flow/comm
 # Picture of the ECO layout with the clock tree marked, as the frozen top's
 eco-engine-image: $(ECO_ENGINE)/final/lrc_engine.png
 
-$(ECO_ENGINE)/final/lrc_engine.png: $(ECO_ENGINE)/final/lrc_engine.odb flow/common/layout_image.py
+$(ECO_ENGINE)/final/lrc_engine.png: $(ECO_ENGINE)/image/inputs.sha | $(ECO_ENGINE)/final/lrc_engine.odb
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/layout_image.py $(ECO_ENGINE)/final/lrc_engine.def $@ \
 	  $(ECO_ENGINE_LEFS) $(ENGINE_IMAGE_MACROS) --leave-out FILLER --wires M4 M5 M6 M7 --clock --width 1000
 
@@ -217,18 +295,18 @@ $(ECO_ENGINE)/final/lrc_engine.png: $(ECO_ENGINE)/final/lrc_engine.odb flow/comm
 # The case replaces kept cells of the frozen database by withdrawn cells of the same
 # function, then runs the swap stage on it, so that equivalence with the frozen
 # netlist proves each remap.
-ECO_ENGINE_CASE := $(ECO_ENGINE)/remap_case
 
 eco-engine-remap-case: $(ECO_ENGINE_CASE)/swap/lrc_engine.odb
 
-$(ECO_ENGINE_CASE)/frozen/lrc_engine.odb: $(ECO_ENGINE)/start/lrc_engine.odb flow/eco/engine_remap_case.tcl
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< $(OPENROAD) -threads $(ECO_ENGINE_THREADS) \
+$(ECO_ENGINE_CASE)/frozen/lrc_engine.odb: $(ECO_ENGINE_CASE)/frozen/inputs.sha | $(ECO_ENGINE)/start/lrc_engine.odb \
+		$(ECO_ENGINE_READY)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$(ECO_ENGINE)/start/lrc_engine.odb $(OPENROAD) -threads $(ECO_ENGINE_THREADS) \
 		flow/eco/engine_remap_case.tcl
 	cp $(ECO_ENGINE)/start/lrc_engine.v $(@D)/lrc_engine.v
 
-$(ECO_ENGINE_CASE)/swap/lrc_engine.odb: $(ECO_ENGINE_CASE)/frozen/lrc_engine.odb flow/eco/engine_swap.tcl \
-		$(ECO_ENGINE_VIEWS)/lrc_slice.lef
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$< $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_swap.tcl
+$(ECO_ENGINE_CASE)/swap/lrc_engine.odb: $(ECO_ENGINE_CASE)/swap/inputs.sha | $(ECO_ENGINE_CASE)/frozen/lrc_engine.odb \
+		$(ECO_ENGINE_READY)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$(ECO_ENGINE_CASE)/frozen/lrc_engine.odb $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_swap.tcl
 	@cat $(@D)/report.txt
 
 # Sign-off of the ECO database
