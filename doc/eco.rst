@@ -22,8 +22,13 @@ trim with the port registers aimed at 48 ps and a hold guard; it passes
 sign-off (SIGNOFF PASS, 30 checks; 44.2 ps at FF), and fails the project's
 flat timing (hold -3.4 ps at FF on five input-port paths) and clock report
 (skew 106.1, 103.2 and 118.2 ps).
-The frozen top has since moved to run r18, which passes its sign-off;
-the ECO has not yet been carried from r18.
+The frozen top has since moved to run r18, which passes its sign-off.
+Run e4 (runs/e4_engine_eco.rst) carries the ECO from r18 with two more
+steps for the input ports' hold (below, Flat reference of the port
+budgets): its own flat timing passes (hold +3.0 ps at FF) and its clock
+report fails on the skew (101.6, 108.7 and 121.7 ps). Its sign-off was cut
+off after 15 checks had passed, with slack, electrical and frozen among
+them, and gave no verdict, so e4 is not signed off.
 
 Updated kit
 ===========
@@ -293,7 +298,8 @@ and sign-off's equiv of the result against the frozen netlist passes.
        locked while the new and resized ones are legalized. The wires of
        every changed net, and of the nets on the cells within 0.6 um
        beside a changed cell (clock nets aside), are dropped and routed
-       globally.
+       globally. The core input ports' hold is repaired a second time
+       against a band of 15 ps (Flat reference of the port budgets).
    * - route
      - ``engine_route.tcl``
      - Routes in detail on 12 threads, restarting on DRT-1231 from the
@@ -303,7 +309,10 @@ and sign-off's equiv of the result against the frozen netlist passes.
      - ``flow/engine/trim.tcl``
      - The frozen flow's trim stage on the routed ECO database: balances
        the core clock by the Vt of its buffers and repairs setup by Vt
-       swaps, with no wire changed, and stops on a hold miss.
+       swaps, with no wire changed, and stops on a hold miss. It aims
+       the port registers at 48 ps from their mean, and keeps a move only
+       if hold stays at or above its start or 0 ps and the input ports'
+       flat hold stays above 2 ps by its estimate.
    * - final
      - ``engine_final.tcl``
      - Fills, writes the database, DEF and netlist, extracts with the
@@ -325,12 +334,56 @@ Run the top's ECO after the partition's:
 Top changes
 -----------
 
-Run e2 changed 151 cells of the top and removed none
+Run e4 (the ECO of r18, flow of commit cf966cc) swapped nothing, added
+68 buffers, changed one cell's Vt in the repair and 13 clock buffers' and
+five cells' Vt in the trim, and removed none. It moved no start cell, so
+sign-off's comparison with the frozen start passed with no exception
+listed. The stage wrote each changed cell to
+``build/lrc_engine_eco/repair/changed_cells.txt`` and the trim's
+``swaps.txt``; those files of e4 were lost with its build folder before
+they were committed, so the cells are given by class, with the counts
+read from the stage reports while the run went on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 22 32
+
+   * - Cells
+     - Change
+     - Cell after the ECO
+     - Reason
+   * - 41 hold buffers
+     - added
+     - BUFx2_ASAP7_75t_R
+     - Hold under the 10 ps repair margin with the added capacitance, and
+       the core input ports' hold under the 15 ps band.
+   * - 27 buffers
+     - added
+     - BUFx12f and BUFx16f (R), BUFx4f and BUFx6f (L): 11, 4, 7 and 5
+     - Slew and capacitance over their limits, or within the 10% repair
+       margin, with the added capacitance.
+   * - ``_44083_``
+     - Vt
+     - AND5x1_ASAP7_75t_SL
+     - Setup at SS, the one endpoint that the repair found failing (as in
+       e2).
+   * - 13 clock buffers
+     - Vt
+     - the same buffers in another Vt
+     - The trim's clock balance: five moves kept, each with hold and the
+       input ports' flat hold guarded.
+   * - five cells
+     - Vt
+     - the same functions in another Vt
+     - Setup swaps of the trim stage.
+
+Run e2 (from r16) changed 151 cells of the top and removed none
 (``build/lrc_engine_eco/repair/changed_cells.txt`` and the trim's
 ``swaps.txt``). The route stage routed the dropped nets in six iterations
 and left one router violation, which sign-off's routing check passes.
-Sign-off's comparison with the frozen start passes with the two moved
-drivers listed under ``except``.
+Sign-off's comparison with the frozen start passed with the two moved
+drivers listed under ``except``; e4 moves no start cell, and the list is
+empty since.
 
 .. list-table::
    :header-rows: 1
@@ -369,6 +422,85 @@ drivers listed under ``except``.
 
 Top figures
 -----------
+
+The frozen column is run r18 (sign-off and the project's checks on its
+final files), the ECO column run e4 (the final stage's report and the own
+checks named; its sign-off was cut off after slack, electrical and frozen
+had passed). Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Frozen (r18)
+     - ECO (e4)
+   * - Sign-off
+     - SIGNOFF PASS, 29 checks
+     - no verdict: 15 checks passed before it was cut off
+   * - Flat setup at SS, TT, FF in func mode
+     - 0.0, +7.0, +69.5
+     - 0.0, +7.2, +65.4
+   * - Flat hold at SS, TT, FF in func mode
+     - +11.9, +12.5, +4.2
+     - +11.1, +7.5, +3.0
+   * - Flat shift setup at SS, shift hold at FF
+     - +442.7, +4.2
+     - +401.9, +3.0
+   * - Sign-off's slack
+     - passes; setup 0.0 at SS, hold +7.7 at FF
+     - passes, 42 of 42 items
+   * - Pins over their slew limit
+     - none (worst 286.8 at SS)
+     - none (sign-off's electrical passes)
+   * - Flat core skew at SS, TT, FF (limit 100)
+     - 101.2, 102.6, 115.2
+     - 101.6, 108.7, 121.7
+   * - Core insertion at SS (limit 590)
+     - 477.4
+     - 485.8
+   * - Trunk to the partition pins at SS (limit 200)
+     - 187.5 to 192.8
+     - 191.7 to 197.2
+   * - Control clock insertion at SS (limit 350)
+     - 326.1
+     - 327.5
+   * - Worst port register from the mean (limit 50)
+     - 45.6 at FF (sign-off)
+     - 49.8 at FF (the trim's figure; sign-off's clocks check gave no
+       verdict)
+   * - Cells, cell area
+     - 57,912, 9,795.9 um2
+     - 57,980, 9,804.6 um2
+   * - Router violations
+     - 1 (sign-off's routing check passes)
+     - 1 (not judged by sign-off)
+   * - Withdrawn cells
+     - none among 63,138 leaf instances
+     - none in the final stage's count (``make eco-withdrawn-engine`` gave
+       no result)
+
+Flat reference of the port budgets
+----------------------------------
+
+The port budgets count from the mean clock arrival at the port registers.
+The flow's sessions and sign-off take that mean over the top's own
+registers, since the partitions are macros to them. The project's flat
+timing takes it over every core sink, the partitions' flops included,
+which arrive earlier: in e3's flat clock report the mean was 17.3, 18.1
+and 18.8 ps earlier at SS, TT and FF (283.0 against 301.8 ps at FF). An
+input port's hold is less in flat timing by that difference, and e3 failed
+flat hold at FF by 3.4 ps on five ``s_axis_tdata`` paths while sign-off's
+slack passed. Two steps of the ECO cover it since e4: the repair repairs the
+core input ports' hold a second time with their minimum input delay
+lowered by 15 ps (``ECO_INPUT_HOLD_BAND``), and the trim estimates the
+difference from the partitions' reports and refuses a move that would take the input ports' flat hold below 2 ps,
+or below its start where that is lower (``TRIM_INPUT_HOLD``). In e4 the
+trim's estimate of that hold at FF was 3.0 ps and the flat timing read
++3.0 ps.
+
+Top figures of e2 and r16
+-------------------------
 
 The frozen column is run r16 (sign-off and the project's checks on the
 frozen final files), the ECO column run e2 (``make signoff-eco-engine`` and

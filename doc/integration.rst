@@ -78,11 +78,14 @@ top's frozen set was built and checked from the final database of run r16
 (1,363 signal pins in the abstract, 1,365 in each timing model with the two
 clocks, 59,148 nets in each SPEF, every view consistent), and its ECO set
 from run e2's (59,294 nets in each SPEF). One ``make views`` then built
-what was missing and checked all four sets. The frozen top's set has not
-been rebuilt from run r18, which replaces r16 as the frozen top (156 repair
-and hold buffers more, no port or outline change), nor the ECO set from
-run e3; the figures below stay those of r16 and e2 unless a row names
-another run.
+what was missing and checked all four sets. The frozen top's set was then
+rebuilt from run r18, which replaces r16 as the frozen top (156 repair
+and hold buffers more, no port or outline change), and checked: 1,363
+signal pins in the abstract, 1,365 in each timing model, 59,304 nets in
+each SPEF, every view present and consistent. The ECO set has not been
+built from run e4, the ECO of r18; that build folder was lost before it
+was. The figures below are those of r18 and e4 where a row names them,
+else of r16 and e2.
 
 Each timing model holds one corner, written in a session of its own: with
 several corners loaded, a fast model takes the slow corner's clock-to-output
@@ -734,37 +737,43 @@ ones.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - lrc_engine
-     - Frozen (r16)
-     - ECO (e2)
+      * - lrc_engine
+     - Frozen (r18)
+     - ECO (e4)
    * - Outline, pins, macros
      - 336.096 by 221.940 um, 1,363 signal pins
-     - unchanged
+     - unchanged (sign-off's frozen check)
    * - Cells changed
      -
-     - 146 buffers added, 2 drivers resized, 3 cells changed Vt, none
-       removed
+     - 68 buffers added, 19 cells changed Vt, none moved or removed
    * - Flat setup at SS, TT and FF (func), ps
      - 0.0, +7.0, +69.5
-     - 0.0, 0.0, +51.3
+     - 0.0, +7.2, +65.4
    * - Flat hold at SS, TT and FF (func), ps
-     - +7.3, +9.9, +5.4
-     - +10.8, +12.6, +6.6
+     - +11.9, +12.5, +4.2
+     - +11.1, +7.5, +3.0
    * - Core clock insertion at SS, ps
-     - 480.7
-     - 485.7
+     - 477.4
+     - 485.8
    * - Control clock insertion at SS, ps
      - 326.1
      - 327.5
    * - Mean arrival at the port registers, worst register from it, ps
-     - within 46.1 at every corner
-     - 50.8 at FF (``core_rst_n_reg``), over the limit of 50
+     - within 45.6 at every corner (sign-off)
+     - 49.8 at FF (the trim stage's figure; e4's sign-off gave no
+       verdict on it)
    * - Power at TT in the workload
      - 642.4 mW
-     - 643.6 mW
+     - not read (e2: 643.6 mW)
 
 Your port budgets count from the mean clock arrival at the top's port
-registers, as before. With the ECO that mean moves later, at FF from
+registers, as before. That mean is taken over the top's own registers, as
+sign-off takes it; over every core sink, the partitions' flops included,
+the mean is 17 to 19 ps earlier (e3's flat clock report: 17.3, 18.1 and
+18.8 ps at SS, TT and FF). Flat timing across the hierarchy counts from
+that earlier mean; since e4 the ECO's repair keeps 15 ps more hold on the
+top's core input ports for it (doc/eco.rst, Flat reference of the port
+budgets). With the ECO that mean moves later, at FF from
 270.7 ps to 276.3 ps (sign-off's clocks check, r16 and e2). Take the top's ECO views from
 ``build/views/lrc_engine/eco/``. Neither top database is signed off
 (README, Status).

@@ -310,6 +310,17 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 1 (router, e2's route)
      - 87.6%
      - 9,798.9
+   * - e4
+     - lrc_engine
+     - cf966cc
+     - kit-update ECO of r18's final with the input ports' hold band and the trim's flat input-hold guard, final (files lost before commit; sign-off cut off after 15 checks passed)
+     - 0.0
+     - 0.0
+     - +3.0 (flat)
+     - 0
+     - 1 (router)
+     - 87.6%
+     - 9,804.6
 
 The top's utilization counts the four partitions as blocks. Of the space
 outside them, cells take 31.9% in r02 and 37.6% in r04.
@@ -318,7 +329,7 @@ Records: r01_slice_place.rst, r02_engine_place.rst,
 r03_r04_scan_place.rst, r05_slice_routed.rst, r06_slice_final.rst,
 r07_slice_final.rst, r08_engine_tree.rst, r09_engine_routed.rst,
 r10_full_pass.rst, r11_full_pass.rst, r12_full_pass.rst (with r12_clock.rst,
-r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst, r17_repair_estimates.rst, r18_mend.rst, e2_engine_eco.rst and e3_engine_eco_trim.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
+r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst, r17_repair_estimates.rst, r18_mend.rst, e2_engine_eco.rst, e3_engine_eco_trim.rst and e4_engine_eco.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
 stage, r08's is the top after its clock tree with placement estimates, and
 r09's top row is its global route after repair, with global-route estimates,
 and r10's top row its detailed route, extracted, before the repair on the

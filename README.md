@@ -17,11 +17,12 @@ The top's final database (run r18): the four partitions, the two RAMs in
 the west strip, the egress buffer in the east strip, the M9 power straps,
 and the clock tree in dark red, its regional drivers and buffers marked.
 The kit-update ECO of the top (runs e2 and e3) looks the same at this
-scale (runs/img/e3_lrc_engine_eco_final.png).
+scale (runs/img/e3_lrc_engine_eco_final.png); run e4's picture was lost
+with its build folder.
 
 ## Status
 
-The design is not signed off as a whole: the frozen partition and top pass sign-off, and so does an ECO of the top (e3), but from r16, not from the current frozen top, and the project's own clock report fails on both tops (the ECO's flat timing too). Each figure below names the run that made
+The design is not signed off as a whole: the frozen partition and top pass sign-off, and so does an ECO of the top (e3), but from r16, not from the current frozen top. The ECO of the current frozen top (e4, from r18) passes the project's flat timing, and its sign-off was cut off with its build folder before a verdict. The project's own clock report fails on every top (core skew over 100 ps). Each figure below names the run that made
 it. The frozen top's run r18 used the flow of commit 2187cd3 from r16's
 repair round (flow of commit 7fe613b), the top's ECO e2 the flow of
 commit de73cf7 and e3 e2's route with the trim of commit 2187cd3, and the
@@ -34,6 +35,7 @@ partition's runs the flow and RTL of commit 467e7b2 and later
 | lrc_slice, kit-update ECO | e1 (signed off again on its rebuilt GDS in e2) | SIGNOFF PASS, 29 checks | at a release, mutants 25 of 30 |
 | lrc_engine, frozen | r18 | SIGNOFF PASS, 29 checks | own clock report: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (limit 100; r16: 112.4 ps at FF alone) |
 | lrc_engine, kit-update ECO | e3 (e2's route, trim of commit 2187cd3) | SIGNOFF PASS, 30 checks (e2: SIGNOFF FAIL on clocks) | e3 starts from r16, not r18; own flat timing: hold -3.4 ps at FF on 5 input-port paths; own clock report: skew 106.1, 103.2 and 118.2 ps, trunk 200.2 ps at SS |
+| lrc_engine, kit-update ECO of r18 | e4 (flow of commit cf966cc) | no verdict: cut off after 15 checks passed (slack 42 of 42, electrical, frozen, equiv among them) | own flat timing passes (hold +3.0 ps at FF); own clock report: skew 101.6, 108.7 and 121.7 ps; scan flush, metrics and withdrawn twins not run; files lost before commit (runs/e4_engine_eco.rst) |
 
 The frozen top (run r18, runs/r18_mend.rst) is r13's routed database
 after the repair round on its wires (r16's checkpoint), then two stages
@@ -64,12 +66,12 @@ region takes one port register 0.8 ps past its limit, the skew at TT over
 
 | Target (specification) | Frozen | ECO | Runs |
 |---|---|---|---|
-| Core clock 1.0 GHz, SS with 5% OCV and 30 ps uncertainty | lrc_slice: +74.2 ps setup, +11.8 ps hold in sign-off. lrc_engine: sign-off slack passes (42 of 42); flat setup 0.0, +7.0, +69.5 ps and hold +11.9, +12.5, +4.2 ps at SS, TT, FF (func); shift setup +442.7 ps at SS, hold +4.2 ps at FF | lrc_slice: +54.9 ps setup, +12.0 ps hold. lrc_engine: sign-off slack passes (42 of 42); flat setup 0.0, 0.0, +51.3 ps and hold +10.8, +12.6, +6.6 ps; shift setup +405.5 ps, hold +6.6 ps | r11, r18; e1, e2 |
-| Control clock 500 MHz, edge-aligned 2:1 | control tree 311.8 to 326.1 ps at SS, skew 14.3 ps | 313.4 to 327.5 ps, skew 14.1 ps | r18, e2 clock report |
+| Core clock 1.0 GHz, SS with 5% OCV and 30 ps uncertainty | lrc_slice: +74.2 ps setup, +11.8 ps hold in sign-off. lrc_engine: sign-off slack passes (42 of 42); flat setup 0.0, +7.0, +69.5 ps and hold +11.9, +12.5, +4.2 ps at SS, TT, FF (func); shift setup +442.7 ps at SS, hold +4.2 ps at FF | lrc_slice: +54.9 ps setup, +12.0 ps hold. lrc_engine (e4): sign-off slack passes (42 of 42); flat setup 0.0, +7.2, +65.4 ps and hold +11.1, +7.5, +3.0 ps; shift setup +401.9 ps, hold +3.0 ps (e3: flat hold -3.4 ps at FF, missed) | r11, r18; e1, e4 |
+| Control clock 500 MHz, edge-aligned 2:1 | control tree 311.8 to 326.1 ps at SS, skew 14.3 ps | 313.4 to 327.5 ps, skew 14.1 ps (e2); 327.5 ps insertion (e4) | r18, e2 and e4 clock reports |
 | Encode and rebuild throughput 64 bytes per cycle | 64.000 and 64.000 | 64 and 64 | sign-off bench, r11 and e2 |
 | Partition's own tree at most 300 ps | 250.6 ps from the clock pin at SS, skew 59.1 ps | 256.7 ps, skew 61.3 ps | r11, e1 |
-| Top trunk at most 200 ps, core at most 590 ps flat (aim 550), core skew at most 100 ps flat, control at most 350 ps | trunk 187.5 to 192.8 ps at SS; insertion 477.4 ps; skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (missed; r16: 99.4, 97.9 and 112.4 ps); control 326.1 ps | trunk 197.2 to 200.2 ps (missed by 0.2 ps at `u_slice2`); insertion 485.7 ps; skew 98.2, 103.3 and 118.4 ps (missed at TT and FF); control 327.5 ps | r18, e2 clock report |
-| Port registers within 50 ps of their mean clock arrival | lrc_slice 19.9 ps; lrc_engine 37.9, 35.5 and 45.6 ps at SS, TT and FF | lrc_engine 44.2 ps at FF, `core_rst_n_reg` (e3; e2: 50.8 ps, missed) | r11, r18, e3 sign-off |
+| Top trunk at most 200 ps, core at most 590 ps flat (aim 550), core skew at most 100 ps flat, control at most 350 ps | trunk 187.5 to 192.8 ps at SS; insertion 477.4 ps; skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (missed; r16: 99.4, 97.9 and 112.4 ps); control 326.1 ps | trunk 191.7 to 197.2 ps; insertion 485.8 ps; skew 101.6, 108.7 and 121.7 ps (missed); control 327.5 ps (e2: trunk 200.2 ps at `u_slice2`, missed; skew 98.2, 103.3 and 118.4 ps) | r18, e4 clock report |
+| Port registers within 50 ps of their mean clock arrival | lrc_slice 19.9 ps; lrc_engine 37.9, 35.5 and 45.6 ps at SS, TT and FF | lrc_engine 44.2 ps at FF, `core_rst_n_reg` (e3; e2: 50.8 ps, missed; e4: 49.8 ps in the trim stage's figures, not judged by its sign-off) | r11, r18, e3 sign-off |
 | Slew within Liberty's and the SDC's limits | lrc_engine none over, worst 286.8 ps at SS against 320 (r16: 6 pins over, worst 492.8 ps) | none over | r18, e2 and e3 sign-off |
 | Clock-pin slew at most 60 ps at TT | lrc_slice 27.6 ps; lrc_engine within the limit in sign-off | within the limit; 49.3 ps worst at SS, TT and FF in the flow | r11, e2 |
 | SLVT at most 25% of cells per level | lrc_slice 1.7%; lrc_engine 4.9% | 1.8%; 4.9% | r11, r18, e1, e2 metrics |
@@ -95,8 +97,8 @@ far, each on the database named:
 |---|---|---|
 | signoff/lrc_slice.toml | r11 | fails mutants alone, 25 of 30 against 85%, because a release counts the top-level bench alone (Open items) |
 | signoff/lrc_slice_eco.toml | e1, rebuilt | fails mutants alone, 25 of 30, for the same reason |
-| signoff/lrc_engine.toml | r16 | 29 checks pass, electrical fails (6, 4 and 4 slew pins); not yet run on r18, which passes sign-off |
-| signoff/lrc_engine_eco.toml | e2 | 30 checks pass, clocks fails (`core_rst_n_reg` 50.8 ps from the port registers' mean at FF); not run on e3, which passes sign-off |
+| signoff/lrc_engine.toml | r16 | 29 checks pass, electrical fails (6, 4 and 4 slew pins). On r18, which passes sign-off, the release run was cut off with its build folder after routing, grid, coverage and rtl had passed: no verdict |
+| signoff/lrc_engine_eco.toml | e2 | 30 checks pass, clocks fails (`core_rst_n_reg` 50.8 ps from the port registers' mean at FF); not run on e3, which passes sign-off, nor on e4 |
 
 ## Outline
 
@@ -191,6 +193,14 @@ signoff-own-eco` on the flow of commit de73cf7.
 | withdrawn | 8 ICGx1, no AOI or OAI | none among 63,138 leaf instances | none among 25,820 leaf instances | none among 63,128 leaf instances |
 | xcheck | PASS | (one check of the RTL) | (the RTL is unchanged) | (the RTL is unchanged) |
 
+Run e4, the top's ECO of r18 (flow of commit cf966cc,
+runs/e4_engine_eco.rst), has no column of its own: `make eco-engine`
+built it, `make eco-flat-sta-engine` passed on it (setup 0.0 ps at SS,
+hold +3.0 ps at FF in both modes), `make eco-clock-report-engine` failed
+(core skew 101.6, 108.7 and 121.7 ps at SS, TT and FF), and its whole
+sign-off and its scan flush, metrics and withdrawn twins were cut off
+with its build folder before giving a verdict.
+
 `signoff/pending` holds the misses, each with its figure.
 
 Open items:
@@ -233,8 +243,16 @@ Open items:
   the ingress registers, whose region the aim slowed (the guard reads
   hold with the partition's views, not flat; e2: +6.6 ps), and its clock
   report reads skew 106.1, 103.2 and 118.2 ps and the trunk 200.2 ps. e3
-  starts from r16, not from r18. The ECO of r18 was started and stopped
-  in its route to free memory for r18's polish route.
+  starts from r16, not from r18. The flat miss came from the port
+  budgets' reference: sign-off takes the mean clock arrival over the top's
+  own registers, flat timing over the partitions' flops too, 17 to 19 ps
+  earlier. The ECO of r18 (e4) repairs the input ports' hold against a
+  band of 15 ps and guards the trim on an estimate of the flat input hold:
+  its flat timing passes (hold +3.0 ps at FF, as the trim estimated), its
+  clock report reads skew 101.6, 108.7 and 121.7 ps with the trunk within
+  197.2 ps, and the trim reached 49.8 ps, not its aim of 48 ps, at the port
+  registers at FF. e4's sign-off was cut off with its build folder after 15
+  checks had passed, so the top's ECO from r18 is not signed off.
 - Mended in r18: pins over the 320 ps slew limit in the frozen top, 6 at
   SS (4 at TT and FF), worst 492.8 ps in r16, on nets that the repair round buffered at the west
   partition's edge, each running about 140 um across the partition.
@@ -278,10 +296,12 @@ Open items:
   folder: the layout of both levels and both ECOs takes about nine to
   ten hours of machine time, one stage after another. r18 was built from
   r16's repair round (its checkpoint and input hashes), not from an empty
-  folder.
-- The top's views for integration (doc/integration.rst) are r16's; they
-  were not rebuilt from r18, whose netlist adds 156 repair and hold
-  buffers.
+  folder. Every stage of both levels and of both ECOs rebuilds on the
+  content of its inputs, so a build interrupted between stages resumes
+  from the last finished stage.
+- The top's views for integration (doc/integration.rst): the frozen set
+  was rebuilt from r18 and checked (59,304 nets in each SPEF); the ECO set
+  has not been built from e4.
 - Two mutants survive the top's bench (`signoff run --only mutants`, run
   r12: 29 of 30 and 19 of 20). One bit of one product term inverted in a
   partition's multiply array (`lrc_mac_array`, line 41) flips that product
