@@ -288,6 +288,17 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (sign-off's routing check; router 1)
      - 87.6%
      - 9,795.9
+   * - r19
+     - lrc_slice
+     - 83c78b8
+     - final, rebuilt from an empty build folder, extracted (r11's figures)
+     - +74.2
+     - 0
+     - +11.8
+     - 12
+     - 0
+     - 53.1%
+     - 3,016
    * - e2
      - lrc_engine
      - de73cf7
@@ -329,7 +340,7 @@ Records: r01_slice_place.rst, r02_engine_place.rst,
 r03_r04_scan_place.rst, r05_slice_routed.rst, r06_slice_final.rst,
 r07_slice_final.rst, r08_engine_tree.rst, r09_engine_routed.rst,
 r10_full_pass.rst, r11_full_pass.rst, r12_full_pass.rst (with r12_clock.rst,
-r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst, r17_repair_estimates.rst, r18_mend.rst, e2_engine_eco.rst, e3_engine_eco_trim.rst and e4_engine_eco.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
+r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst, r17_repair_estimates.rst, r18_mend.rst, r19_rebuild.rst, e2_engine_eco.rst, e3_engine_eco_trim.rst and e4_engine_eco.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
 stage, r08's is the top after its clock tree with placement estimates, and
 r09's top row is its global route after repair, with global-route estimates,
 and r10's top row its detailed route, extracted, before the repair on the

@@ -172,14 +172,17 @@ folder. xcheck reads the RTL, which the ECO leaves as it is.
 `make signoff` has not been run end to end as one command: the layout of
 both levels and both ECOs takes about nine to ten hours of machine time,
 one stage after another. The partition's figures come from r11, rebuilt from an empty build
-folder on commit 3b46433; the frozen top's from r18 (`make engine-final`
+folder on commit 3b46433, and rebuilt again so in r19 (commit 83c78b8,
+runs/r19_rebuild.rst) to the same figures and SIGNOFF PASS, 28 checks; the frozen top's from r18 (`make engine-final`
 and `make signoff-engine`, then `make clock-report-engine` and `make
 flat-sta-engine` on its final files, with the flow of commit 2187cd3 from
 r16's repair round on the routed wires, as runs/r18_mend.rst describes;
 then `make scan-flush-engine`, `make metrics-engine` and `make
 withdrawn-engine` on the same files). The partition's ECO column comes from `make signoff-eco-slice`
 on the database of run e1 (signed off again on its rebuilt GDS alongside
-e2, SIGNOFF PASS, 29 checks) and from its ECO twins. The top's ECO column
+e2, SIGNOFF PASS, 29 checks) and from its ECO twins, and r19 rebuilt
+it from r19's frozen database to the same figures (SIGNOFF PASS, 29
+checks; every twin passes). The top's ECO column
 comes from run e2: `make eco-engine`, `make signoff-eco-engine` and `make
 signoff-own-eco` on the flow of commit de73cf7.
 
@@ -298,7 +301,9 @@ Open items:
   r16's repair round (its checkpoint and input hashes), not from an empty
   folder. Every stage of both levels and of both ECOs rebuilds on the
   content of its inputs, so a build interrupted between stages resumes
-  from the last finished stage.
+  from the last finished stage. In r19 the partition alone took 3 hours
+  21 minutes from an empty build folder to GDS (its detailed route 99
+  minutes, r11's 50), and the top's chain did not end in the session.
 - The top's views for integration (doc/integration.rst): the frozen set
   was rebuilt from r18 and checked (59,304 nets in each SPEF); the ECO set
   has not been built from e4.
