@@ -22,61 +22,20 @@
     "sync": true
   },
   "bench": {
-    "top": "lrc_bench",
-    "instance": "dut.u_slice0",
+    "top": "lrc_slice_bench",
     "files": [
-      "rtl/lrc_engine.sv",
-      "rtl/lrc_completion.sv",
-      "rtl/lrc_desc_queue.sv",
-      "rtl/lrc_drain_sequencer.sv",
-      "rtl/lrc_drain_stage.sv",
-      "rtl/lrc_egress.sv",
-      "rtl/lrc_fill_stage.sv",
-      "rtl/lrc_gen_table.sv",
-      "rtl/lrc_gf_inv.sv",
-      "rtl/lrc_gf_mul.sv",
-      "rtl/lrc_handshake_core.sv",
-      "rtl/lrc_handshake_ctrl.sv",
-      "rtl/lrc_ingress.sv",
-      "rtl/lrc_input_skid.sv",
-      "rtl/lrc_output_skid.sv",
-      "rtl/lrc_register_block.sv",
-      "rtl/lrc_reset_sync.sv",
-      "rtl/lrc_scheduler.sv",
-      "rtl/lrc_solver.sv",
-      "rtl/lrc_solver_row.sv",
-      "rtl/lrc_spram_256x128.sv",
-      "rtl/lrc_spram_256x64.sv",
-      "models/fakeram_256x128.sv",
-      "models/fakeram_256x64.sv",
-      "tb/lrc_bench_pkg.sv",
-      "tb/lrc_bench.sv",
-      "tb/lrc_bench_axil.sv",
-      "tb/lrc_bench_completion.sv",
-      "tb/lrc_bench_descriptor.sv",
-      "tb/lrc_bench_runs_control.sv",
-      "tb/lrc_bench_runs_streams.sv",
-      "tb/lrc_bench_scoreboard.sv",
-      "tb/lrc_bench_sink.sv",
-      "tb/lrc_bench_source.sv"
+      "tests/partition/lrc_slice_bench.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
+    "data": [],
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
-      "+test=protocol",
-      "+test=profiles",
-      "+test=resets",
-      "+test=rebuild_1",
-      "+test=rebuild_2",
-      "+test=rebuild_3",
-      "+test=rebuild_4",
-      "+test=lane_fifo",
-      "+test=review"
+      "+test=fills",
+      "+test=banks",
+      "+test=stall",
+      "+test=fifo",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -41,9 +41,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after synthesis"
-
-# Port-level bench of the partition, from the interface document's partition sections
-[[extra_bench]]
-top = "lrc_slice_bench"
-files = ["tests/partition/lrc_slice_bench.sv"]
-plusargs = ["+test=fills", "+test=banks", "+test=stall", "+test=fifo", "+test=reset"]

@@ -64,12 +64,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after synthesis"
 
-# Port-level bench of the partition, from the interface document's partition sections
-[[extra_bench]]
-top = "lrc_slice_bench"
-files = ["tests/partition/lrc_slice_bench.sv"]
-plusargs = ["+test=fills", "+test=banks", "+test=stall", "+test=fifo", "+test=reset"]
-
 # Frozen start
 # The start is the copy of the frozen routed database that the ECO read. The outline,
 # the partition pins and every start cell's place stay, the macros among them.

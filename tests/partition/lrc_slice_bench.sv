@@ -28,6 +28,7 @@ module lrc_slice_bench;
 
   localparam int RESET_CYCLES = 16;
   localparam int WATCHDOG_CYCLES = 20000;
+  localparam int WORKLOAD_STRIPES = 8;
 
   // Clock, reset and cycle count
   real period_ns;
@@ -275,9 +276,9 @@ module lrc_slice_bench;
   // Compare every output with the model in every cycle once a reset has cleared the model. In the
   // first cycle of a reset the partition drops the result in flight but still shows its word on
   // drain_data, where the interface document asks for zero, so that one cycle skips the zero check.
+  // scan_out is not judged, because the final netlist drives it from the last flop of each chain.
   function automatic void check_outputs();
     if (!model_ready) return;
-    if (scan_out !== 8'h00) fail($sformatf("scan_out is %h, tied low in RTL", scan_out));
     if (fill_credit !== credit_expected) begin
       fail($sformatf("fill_credit is %b, expected %b", fill_credit, credit_expected));
     end
@@ -464,6 +465,48 @@ module lrc_slice_bench;
     end
     return -1;
   endfunction
+
+  // Sustained fill and drain
+  // Every stripe is twelve shards of random data and coefficients. Each bank is drained at one read
+  // a cycle as soon as its last credit is back, while the next stripe fills the other bank.
+  task automatic run_workload();
+    int last_credit [WORKLOAD_STRIPES];
+    int fill_start;
+    int fill_end;
+    int drain_start;
+    int beats;
+    int words;
+    fill_gap_percent = 0;
+    drain_gap_percent = 0;
+    for (int i = 0; i < WORKLOAD_STRIPES; i++) begin
+      last_credit[i] = queue_stripe(1'(i), 12);
+    end
+    note($sformatf("%0d stripes of 12 shards queued on alternating banks", WORKLOAD_STRIPES));
+
+    // Drain each bank behind its fill
+    wait_credits(1);
+    fill_start = cycle;
+    for (int i = 0; i < WORKLOAD_STRIPES; i++) begin
+      wait_credits(last_credit[i]);
+      fill_end = cycle;
+      step(1);
+      queue_drain(1'(i), 1'b1, 1'b0);
+      note($sformatf("stripe %0d filled bank %0d, drain queued", i, i % 2));
+    end
+    wait_reads();
+
+    // Check both rates
+    beats = count_cycles(credit_cycles, fill_start, fill_end);
+    drain_start = first_cycle_after(result_cycles, fill_end);
+    words = count_cycles(result_cycles, drain_start, drain_start + 255);
+    expect_equal(beats, fill_end - fill_start + 1, "credits over the fill");
+    expect_equal(words, 256, "results in the 256 cycles of the last drain");
+    expect_equal(results_checked, 256 * WORKLOAD_STRIPES, "drain words checked");
+    $display("FIGURE fill_bytes_per_cycle %0.3f", 16.0 * beats / (fill_end - fill_start + 1));
+    $display("FIGURE drain_bytes_per_cycle %0.3f", 16.0 * words / 256);
+    note($sformatf("%0d beats in %0d cycles, %0d words drained and checked", beats, fill_end - fill_start + 1,
+                   results_checked));
+  endtask
 
   // Fills of 1, 2, 3 and 12 shards
   task automatic run_fills();
@@ -716,6 +759,7 @@ module lrc_slice_bench;
     rst_n = 1'b1;
     step(4);
     case (test_name)
+      "workload": run_workload();
       "fills": run_fills();
       "banks": run_banks();
       "stall": run_stall();
