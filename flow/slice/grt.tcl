@@ -23,7 +23,7 @@ proc route_globally {arguments} {
 # Keep the guides of a little congestion in every route
 # With the netlist of commit 467e7b2 the first route stopped on GRT-0116 over a
 # single edge (usage 17 of 16 tracks), and then the incremental route after the
-# slew repair over two. The whole route after repair is judged against the limit.
+# slew repair over two. The route after the timing repair is judged against the limit.
 set overflow_limit 100
 set_global_routing_layer_adjustment $min_signal_layer-$max_routing_layer $routing_adjustment
 set overflow [route_globally [list -congestion_report_file $stage_dir/congestion.rpt -verbose -allow_congestion]]
@@ -40,33 +40,36 @@ write_slack $report func
 
 # Repair slew and capacitance on the global routes, then route what changed
 # scan_en is released from its case analysis so that the scan paths are repaired too.
+# The incremental route keeps the first route's guides for the nets that repair
+# leaves alone. A whole second route from scratch took 14 minutes here and served
+# only its congestion report. The incremental route prints the same table of
+# every guide's overflow, though it writes no report file.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
-
-# Route the repaired design again from scratch
-# The incremental routes print no congestion report, so a whole route gives the
-# overflow of the guides that the detailed router follows.
-# The route keeps the guides of any congestion that it can't remove. A few
-# overflowing edges are left to the detailed router, which has the tracks that
-# the adjustment holds back; more stop the stage after its report.
-set overflow [route_globally [list -congestion_report_file $stage_dir/congestion_repaired.rpt -verbose -allow_congestion]]
-puts "grt: overflow $overflow after repair"
+set overflow [route_globally [list -end_incremental -verbose -allow_congestion]]
+puts "grt: overflow $overflow after the slew repair"
 puts $report "repaired route, overflow $overflow"
 
-# Repair setup, then hold in both modes, and route the few nets that changed
+# Repair setup, then hold in both modes
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 read_checked_sdc $shift_sdc
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 read_checked_sdc $flow_sdc
+
+# Route the changed nets and read the overflow of every guide
+# The route keeps the guides of any congestion that it can't remove. A few
+# overflowing edges are left to the detailed router, which has the tracks that
+# the adjustment holds back; more stop the stage after its report.
 global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion
+set overflow [route_globally [list -end_incremental -verbose -allow_congestion]]
+puts "grt: overflow $overflow after the timing repair"
+puts $report "timing repaired route, overflow $overflow"
 global_connect
 check_supplies $supply_nets
 check_macros
@@ -86,7 +89,7 @@ report_checks -path_delay min -scenes FF -group_path_count 3 -fields {fanout cap
 
 # Write the checkpoint with its guides, unless the route left much overflow
 if {$overflow > $overflow_limit} {
-    error "global route left $overflow overflow after repair, over $overflow_limit, see $stage_dir/congestion_repaired.rpt"
+    error "global route left $overflow overflow after repair, over $overflow_limit, see the congestion table in the stage log"
 }
 write_db $stage_dir/$level.odb
 puts "wrote $stage_dir/$level.odb"
