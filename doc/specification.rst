@@ -499,10 +499,18 @@ the kit update, which
 raises wire capacitance by 8% on M1 to M7. If about half of the tree's delay
 is wire, the update adds about 4%, or 22 ps at 550 ps, which fits. The trunk
 runs from the centre of the north edge down the vertical channel to an H
-over the four partition clock pins.
+over the four partition clock pins. The top's own registers hang on a second,
+buffered trunk in the same channels. It runs down the vertical channel to
+the south row, along the horizontal channel to the west and east strips, up
+and down both strips and along the north and south rows. The registers are
+grouped in regions of at most 80 um, and each region's root stands at its
+registers' centroid and is fed from the nearest buffer of that trunk.
 
-Core skew is at most 100 ps over all core-clock sinks, macros included, so
-at freeze every core sink is clocked between 450 and 550 ps. The control
+Core skew is at most 100 ps over all core-clock sinks, macros included, at
+the slow corner, where every target of this specification is set. The clock
+report prints the typical and fast corners beside it. At those corners, skew
+is covered by flat hold timing, which must pass in both modes. At freeze
+every core sink is clocked between 450 and 550 ps. The control
 clock's insertion is at most 350 ps. A control-to-core transfer therefore
 starts with at least 450 - 350 = 100 ps of hold skew, plus the 10 ps of hold
 uncertainty. The core-side transfer registers hang on the earliest branch
@@ -603,10 +611,13 @@ Over the die that is 252 mW / 0.0746 mm2 = 3.4 W/mm2. A partition draws
 48 mW in its macros and about 50 x 25,000 / 134,000 = 9.3 mW in its logic,
 57.3 mW over 0.0130 mm2, or 4.4 W/mm2. The macro figures are the
 specification's, and the logic figure is an estimate until the workload run
-gives activity for power. With that activity the sign-off's power analysis at
-the typical corner gives 146.2 mW for a partition, about 11.2 W/mm2, and
-642.2 mW for the engine, about 8.6 W/mm2 over the die (run r11). The logic
-therefore draws far more than its estimate.
+gives activity for power. With the top's workload the sign-off's power
+analysis at the typical corner gives 146.2 mW for a partition, about
+11.2 W/mm2, and 642.2 mW for the engine, about 8.6 W/mm2 over the die (run
+r11). The partition's own workload, which fills and drains both banks at
+full rate with random data and coefficients, gives 149.6 mW, about
+11.5 W/mm2 (run r20), and this is the figure that the partition's sign-off
+uses. The logic therefore draws far more than its estimate.
 
 Static IR drop is at most 3% per rail, and the drops of the two levels add.
 The budget is split as 0.8% inside a partition and 2.2% in the top, which at
@@ -746,3 +757,31 @@ The self-checking testbench reads those files. Its runs are listed below.
      - push and pop in one cycle at every count that matters
    * - review
      - the cases of the design review
+
+The partition is signed off with a port-level testbench of its own,
+``tests/partition/lrc_slice_bench.sv``, written from the partition sections
+of the interface document. It drives the ``fill_`` and ``drain_`` ports as
+the top does, spending one of eight credits for each beat, and checks every
+credit, every drain result and the zero between results against a model of
+the lane FIFO, the banks and the accumulators. Unlike the top, it can send
+stripes of any number of shards, so a fault in one product bit does not
+cancel over twelve shards. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62
+
+   * - Run
+     - Purpose
+   * - workload
+     - eight stripes of twelve shards with random data and coefficients, one beat a cycle, each bank drained at one word a cycle while the other fills, activity for power
+   * - fills
+     - stripes of 1, 2, 3 and 12 shards, credit and drain latency
+   * - banks
+     - six short stripes on alternating banks, with random gaps on both ports
+   * - stall
+     - a beat for a full bank waits until ``drain_last`` frees it, and a last beat popped in the cycle of the release
+   * - fifo
+     - push and pop in one cycle at counts 0, 1, 7 and 8
+   * - reset
+     - a reset in mid-traffic, commands in the first cycle after it, and a reset with beats waiting

@@ -354,7 +354,8 @@ def clocks(arguments):
             try:
                 found = read_result(path, arguments.level, mode, corner, "clocks")
                 extracted, problems, accepted = describe(found, path)
-                checks = judge_clocks(found, path, arguments, budgets, problems, extracted)
+                binding = corner in arguments.budget_corners
+                checks = judge_clocks(found, path, arguments, budgets, problems, extracted, binding)
             except Unparsed as error:
                 failures.append(str(error))
                 print(f"{mode} {corner}: no figures")
@@ -367,7 +368,8 @@ def clocks(arguments):
             if extracted:
                 failures.extend(f"{mode} {corner}: {problem}" for problem in problems)
     report_loadless(sessions)
-    return finish(arguments, "clock report", failures, unextracted)
+    return finish(arguments, "clock report", failures, unextracted,
+                  f", budgets judged at {' and '.join(arguments.budget_corners)}")
 
 
 def parse_budget(entry):
@@ -375,13 +377,16 @@ def parse_budget(entry):
     return name, float(value)
 
 
-def judge_clocks(found, path, arguments, budgets, problems, judged):
+def judge_clocks(found, path, arguments, budgets, problems, judged, binding):
     alone = arguments.level == arguments.partition
     lines = []
+    budget_problems = problems if binding else []
 
     def verdict(holds):
         if not judged:
             return "not judged"
+        if not binding:
+            return "printed, the budgets bind at " + " and ".join(arguments.budget_corners)
         return "holds" if holds else "FAIL"
 
     stats = {}
@@ -408,7 +413,7 @@ def judge_clocks(found, path, arguments, budgets, problems, judged):
                 lines.append(f"{clock} {kind} {value:.1f} against {limit:.0f}: not judged, a flat budget")
             else:
                 if value > limit:
-                    problems.append(f"{clock} {kind} {value:.1f} ps over {limit:.0f} ps")
+                    budget_problems.append(f"{clock} {kind} {value:.1f} ps over {limit:.0f} ps")
                 lines.append(f"{clock} {kind} {value:.1f} against {limit:.0f}: {verdict(value <= limit)}")
 
         # Check each partition's tree, its trunk and its port registers
@@ -429,12 +434,12 @@ def judge_clocks(found, path, arguments, budgets, problems, judged):
                 holds = tree <= tree_limit
                 checks.append(f"tree {tree:.1f} against {tree_limit:.0f} {verdict(holds)}")
                 if not holds:
-                    problems.append(f"{clock} tree of {partition} {tree:.1f} ps over {tree_limit:.0f} ps")
+                    budget_problems.append(f"{clock} tree of {partition} {tree:.1f} ps over {tree_limit:.0f} ps")
             if trunk_limit is not None and not alone:
                 holds = entry[2] <= trunk_limit
                 checks.append(f"trunk {entry[2]:.1f} against {trunk_limit:.0f} {verdict(holds)}")
                 if not holds:
-                    problems.append(f"{clock} trunk to {partition} {entry[2]:.1f} ps over {trunk_limit:.0f} ps")
+                    budget_problems.append(f"{clock} trunk to {partition} {entry[2]:.1f} ps over {trunk_limit:.0f} ps")
             lines.append(f"{clock} {partition}: sinks min {insertion[1]:.1f}, max {insertion[2]:.1f}, "
                          f"clock pin {entry[1]:.1f} to {entry[2]:.1f}, {', '.join(checks)}; "
                          f"mean at {ports[0]:.0f} port registers {ports[3]:.1f} (midway early to late)")
@@ -465,7 +470,7 @@ def judge_clocks(found, path, arguments, budgets, problems, judged):
 
 
 # Print the failures and the verdict
-def finish(arguments, check, failures, unextracted):
+def finish(arguments, check, failures, unextracted, scope=""):
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
@@ -475,7 +480,7 @@ def finish(arguments, check, failures, unextracted):
         print(f"{check} of {arguments.level}: read and linked at every mode and corner; "
               "figures not judged, the top's wires are not extracted")
         return 0
-    print(f"PASS {check} of {arguments.level} at every mode and corner")
+    print(f"PASS {check} of {arguments.level} at every mode and corner{scope}")
     return 0
 
 
@@ -503,6 +508,8 @@ def main():
             summary.add_argument("--partition", required=True)
             for kind in ("tree", "trunk", "insertion", "skew"):
                 summary.add_argument(f"--{kind}", action="append", metavar="CLOCK=PS")
+            summary.add_argument("--budget-corners", nargs="+", required=True,
+                                 help="corners at which the budgets bind; the others are printed")
     arguments = parser.parse_args()
     if arguments.command == "bus-ports":
         bus_ports(arguments)

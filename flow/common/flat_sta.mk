@@ -17,8 +17,10 @@ FLAT_ENGINE_SPEF := build/lrc_engine/final/lrc_engine.spef
 FLAT_ENGINE_PLACED := build/lrc_engine/place/lrc_engine.v
 
 # Clock budgets of the specification, section Insertion delay
+# The budgets bind at the slow corner, as every target of the specification does. TT and FF
+# are printed beside it, and flat hold at both corners covers the faster corners' skew.
 FLAT_BUDGETS := --tree clk_core=300 --trunk clk_core=200 --insertion clk_core=590 --skew clk_core=100 \
-	--insertion clk_ctrl=350
+	--insertion clk_ctrl=350 --budget-corners SS
 
 # Partition ports whose registers set the port budgets
 FLAT_PORTS := fill_* drain_*

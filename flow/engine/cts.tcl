@@ -66,15 +66,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $ram_clocks] RAM and [llength $partition_clocks] partition clock pins taken off their nets"
 
-# Hang the core registers on one driver for each region around the partitions
-# Built over the whole die, the tree put its branch points in the channels' crossing,
-# so that registers beside the clock pin were clocked through the die's middle and
-# back, up to 500 ps at the slow corner. Each region now gets a tree of its own.
+# Hang the core registers on one root for each region, fed from a buffered trunk
+# r11 to r18 fed each region from a hub in its quadrant. The channel-west region's feed ran
+# 229 um of wire down to the south-west hub and back, and its skew grew at FF, since that
+# path was wire while the partitions' trees are cells. Regions longer than 80 um are split.
 set partition_insts {}
 foreach iterm $partition_clocks {
     lappend partition_insts [$iterm getInst]
 }
-set regions [build_region_roots clk_core $partition_insts BUFx24_ASAP7_75t_L]
+set regions [build_core_trunk clk_core $partition_insts BUFx24_ASAP7_75t_L 160.0 80.0 100]
 set tree_nets [list [[[$block findBTerm clk_ctrl] getNet] getName]]
 dict for {region entry} $regions {
     lappend tree_nets [[lindex $entry 0] getName]
@@ -128,7 +128,13 @@ dict for {region entry} $regions {
     }
     dict set region_pins $region $pins
 }
-set region_steps [balance_regions $regions $region_pins SS BUFx12_ASAP7_75t_L 23.5]
+lassign [balance_regions $regions $region_pins SS BUFx12_ASAP7_75t_L 23.5 clkbuf_region_delay 0.0] region_steps region_target
+
+# Balance the regions again in finer steps toward the same target
+# Coarse steps rounded to the nearest left region means up to 20 ps past the target (run
+# r23), and padding cannot take that back, so the coarse steps round down.
+lassign [balance_regions $regions $region_pins SS BUFx2_ASAP7_75t_L 16.0 clkbuf_region_trim 0.5 $region_target] fine_steps
+incr region_steps $fine_steps
 
 set core_pins [flop_clock_pins clk_core]
 foreach entry $ram_clocks {

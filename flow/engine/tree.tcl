@@ -123,11 +123,19 @@ proc hang_on_nearest_leaf {iterm tree_net buffer_name} {
     if {$nearest eq ""} {
         error "cts: no leaf buffer below [$tree_net getName] for [[$iterm getInst] getName]"
     }
+
+    # Feed the pin from the net above the leaf buffers
+    # A RAM's clock pin on the leaf level arrived 25 to 30 ps after its region's flops (run r23).
+    set feed [[$nearest findITerm A] getNet]
+    set upper [net_driver $feed]
+    if {$upper ne "" && [regexp {^(BUF|HB)} [[$upper getMaster] getName]]} {
+        set feed [[$upper findITerm A] getNet]
+    }
     set name [string map {. _ / _ \\ {} [ _ ] _} [[$iterm getInst] getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] clkbuf_macro_$name]
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation $x $y
@@ -682,6 +690,10 @@ proc split_wide_nets {port reach_um radius_um master_name prefix} {
     set added 0
     lassign [tree_buffers $port] uppers leaves
     foreach driver $uppers {
+        # Leave the core trunk as it was laid
+        if {[string match clkbuf_*_trunk_* [$driver getName]]} {
+            continue
+        }
         set net [[$driver findITerm Y] getNet]
         lassign [box_centre [$driver getBBox]] driver_x driver_y
         set far {}
@@ -778,8 +790,24 @@ proc place_clock_buffer {master name input_net x y} {
     return $net
 }
 
-# Give the median point of a list of iterms
-proc median_point {iterms} {
+# Give the mean point of a list of iterms
+proc centroid {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $iterms]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Split a region's registers in two at the median along its longer side, until no part
+# is longer than a span
+# Gives a dict from part name to its iterms. A part of fewer than min_count registers is
+# not split again.
+proc split_region {name iterms span min_count} {
     set xs {}
     set ys {}
     foreach iterm $iterms {
@@ -787,22 +815,62 @@ proc median_point {iterms} {
         lappend xs $x
         lappend ys $y
     }
-    set middle [expr {[llength $xs] / 2}]
-    return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span || [llength $iterms] < $min_count} {
+        return [dict create $name $iterms]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach iterm $iterms x $xs y $ys {
+        lappend keyed [list [expr {$axis == 0 ? $x : $y}] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set low {}
+    set high {}
+    foreach entry [lrange $keyed 0 [expr {$half - 1}]] {
+        lappend low [lindex $entry 1]
+    }
+    foreach entry [lrange $keyed $half end] {
+        lappend high [lindex $entry 1]
+    }
+    return [dict merge [split_region ${name}_1 $low $span $min_count] [split_region ${name}_2 $high $span $min_count]]
 }
 
-# Hang a clock port's registers on one driver for each region around the partitions
-# A buffer beside the port feeds one hub for each quadrant of the die, and each hub
-# feeds the drivers of the regions in its quadrant. Gives a dict from region to its
-# driver's net and the names of its registers' clock pins.
-proc build_region_roots {port partitions master_name} {
+# Place a chain of trunk buffers from a net's driver point toward an end point
+# The buffers stand at most pitch apart along one axis, the last at the end point.
+# Gives the nodes as a list of {net x y}.
+proc place_trunk_arm {master prefix input_net from_x from_y to_x to_y pitch} {
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {max(1, int(ceil(double($length) / $pitch)))}]
+    set nodes {}
+    set net $input_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$from_x + ($to_x - $from_x) * $index / $count}]
+        set y [expr {$from_y + ($to_y - $from_y) * $index / $count}]
+        set net [place_clock_buffer $master ${prefix}_$index $net $x $y]
+        lappend nodes [list $net $x $y]
+    }
+    return $nodes
+}
+
+# Hang a clock port's registers on one root for each region, fed from a buffered trunk
+# The trunk runs from the port down the vertical channel to the crossing of the channels,
+# on to the south row, and along the horizontal channel to the west and east strips, with
+# a buffer at most pitch apart. Each region's root stands at its registers' centroid and
+# taps the nearest trunk buffer, so that no region is fed through another region's hub.
+# Gives a dict from region to its root's net and the names of its registers' clock pins.
+proc build_core_trunk {port partitions master_name pitch_um span_um min_count} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set clock_port [$block findBTerm $port]
     set port_net [$clock_port getNet]
-    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set pitch [ord::microns_to_dbu $pitch_um]
+    set span [ord::microns_to_dbu $span_um]
 
-    # Find the regions' bounds
+    # Find the partitions' columns, rows and channels
     set lefts {}
     set rights {}
     set bottoms {}
@@ -814,14 +882,25 @@ proc build_region_roots {port partitions master_name} {
         lappend bottoms [$box yMin]
         lappend tops [$box yMax]
     }
-    set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
-    set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set left [tcl::mathfunc::min {*}$lefts]
+    set right [tcl::mathfunc::max {*}$rights]
+    set bottom [tcl::mathfunc::min {*}$bottoms]
+    set top [tcl::mathfunc::max {*}$tops]
     set channel_bottom [tcl::mathfunc::min {*}$tops]
     set channel_top [tcl::mathfunc::max {*}$bottoms]
-    set bounds [list [tcl::mathfunc::min {*}$lefts] [tcl::mathfunc::max {*}$rights] \
-        [tcl::mathfunc::min {*}$bottoms] [tcl::mathfunc::max {*}$tops] $channel_bottom $channel_top $middle_x $middle_y]
+    set column_right [tcl::mathfunc::min {*}$rights]
+    set column_left [tcl::mathfunc::max {*}$lefts]
+    set spine_x [expr {($column_right + $column_left) / 2}]
+    set bar_y [expr {($channel_bottom + $channel_top) / 2}]
+    set west_x [expr {([$core xMin] + $left) / 2}]
+    set east_x [expr {($right + [$core xMax]) / 2}]
+    set south_y [expr {([$core yMin] + $bottom) / 2}]
+    set bounds [list $left $right $bottom $top $channel_bottom $channel_top $spine_x $bar_y]
+    puts [format "cts: trunk spine at x %.1f um, bar at y %.1f um, from x %.1f to %.1f um, south end at y %.1f um" \
+        [ord::dbu_to_microns $spine_x] [ord::dbu_to_microns $bar_y] [ord::dbu_to_microns $west_x] \
+        [ord::dbu_to_microns $east_x] [ord::dbu_to_microns $south_y]]
 
-    # Sort the registers by region
+    # Sort the registers by region and split the long regions
     set members [dict create]
     foreach iterm [$port_net getITerms] {
         if {[$iterm getIoType] ne "INPUT" || ![is_clock_sink [$iterm getInst]]} {
@@ -830,59 +909,70 @@ proc build_region_roots {port partitions master_name} {
         lassign [box_centre [[$iterm getInst] getBBox]] x y
         dict lappend members [sink_region $x $y $bounds] $iterm
     }
-
-    # Buffer the port
-    lassign [box_centre [[lindex [$clock_port getBPins] 0] getBBox]] port_x port_y
-    set port_y [expr {min($port_y, [$die yMax] - [ord::microns_to_dbu 3.0])}]
-    set root_net [place_clock_buffer $master clkbuf_${port}_root $port_net $port_x $port_y]
-
-    # Place each region's driver at the middle of its registers
-    set quadrants [dict create]
-    set points [dict create]
+    set regions [dict create]
     dict for {region iterms} $members {
-        set point [median_point $iterms]
-        dict set points $region $point
-        lassign $point x y
-        set quadrant [expr {$y < $middle_y ? "south" : "north"}]_[expr {$x < $middle_x ? "west" : "east"}]
-        dict lappend quadrants $quadrant $region
+        set regions [dict merge $regions [split_region $region $iterms $span $min_count]]
     }
 
-    # Feed the drivers through one hub a quadrant
+    # Buffer the port and lay the trunk
+    # Legs run up and down the west and east strips from the bar's ends, and arms along
+    # the north and south rows from the spine's ends, so that every region has a trunk
+    # buffer close by.
+    lassign [box_centre [[lindex [$clock_port getBPins] 0] getBBox]] port_x port_y
+    set port_y [expr {min($port_y, [$core yMax] - [ord::microns_to_dbu 2.0])}]
+    set root_net [place_clock_buffer $master clkbuf_${port}_trunk_root $port_net $spine_x $port_y]
+    set nodes [list [list $root_net $spine_x $port_y]]
+    set north [place_trunk_arm $master clkbuf_${port}_trunk_north $root_net $spine_x $port_y $spine_x $bar_y $pitch]
+    lappend nodes {*}$north
+    set centre_net [lindex $north end 0]
+    set ends [dict create]
+    foreach {arm to_x to_y} [list west $west_x $bar_y east $east_x $bar_y south $spine_x $south_y] {
+        set arm_nodes [place_trunk_arm $master clkbuf_${port}_trunk_$arm $centre_net $spine_x $bar_y $to_x $to_y $pitch]
+        lappend nodes {*}$arm_nodes
+        dict set ends $arm [lindex $arm_nodes end 0]
+    }
+    set upper_y [expr {($channel_top + [$core yMax]) / 2}]
+    set lower_y [expr {([$core yMin] + $channel_bottom) / 2}]
+    set row_west_x [expr {($left + $column_right) / 2}]
+    set row_east_x [expr {($column_left + $right) / 2}]
+    foreach {arm input from_x from_y to_x to_y} [list \
+            west_up [dict get $ends west] $west_x $bar_y $west_x $upper_y \
+            west_down [dict get $ends west] $west_x $bar_y $west_x $lower_y \
+            east_up [dict get $ends east] $east_x $bar_y $east_x $upper_y \
+            east_down [dict get $ends east] $east_x $bar_y $east_x $lower_y \
+            north_row_west $root_net $spine_x $port_y $row_west_x $port_y \
+            north_row_east $root_net $spine_x $port_y $row_east_x $port_y \
+            south_row_west [dict get $ends south] $spine_x $south_y $row_west_x $south_y \
+            south_row_east [dict get $ends south] $spine_x $south_y $row_east_x $south_y] {
+        lappend nodes {*}[place_trunk_arm $master clkbuf_${port}_trunk_$arm $input $from_x $from_y $to_x $to_y $pitch]
+    }
+    puts "cts: [llength $nodes] trunk buffers on $port"
+
+    # Root each region at its centroid on the nearest trunk buffer
     set roots [dict create]
-    dict for {quadrant regions} $quadrants {
-        set xs {}
-        set ys {}
-        foreach region $regions {
-            lassign [dict get $points $region] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        # Stand the hub at the driver nearest the middle of its drivers
-        # The middle itself often lies over a partition, and legalizing moved such hubs 50 um.
-        set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-        set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    foreach region [lsort [dict keys $regions]] {
+        set iterms [dict get $regions $region]
+        lassign [centroid $iterms] x y
         set best ""
-        foreach x $xs y $ys {
-            set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+        foreach node $nodes {
+            lassign $node node_net node_x node_y
+            set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
             if {$best eq "" || $distance < $best} {
                 set best $distance
-                set hub_x $x
-                set hub_y $y
+                set tap $node_net
             }
         }
-        set hub_net [place_clock_buffer $master clkbuf_${port}_hub_$quadrant $root_net $hub_x $hub_y]
-        foreach region $regions {
-            lassign [dict get $points $region] x y
-            set net [place_clock_buffer $master clkbuf_${port}_region_$region $hub_net $x $y]
-            set names {}
-            foreach iterm [dict get $members $region] {
-                $iterm disconnect
-                $iterm connect $net
-                lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            }
-            dict set roots $region [list $net $names]
-            puts "cts: [llength $names] registers of $port in region $region, hub $quadrant"
+        set net [place_clock_buffer $master clkbuf_${port}_region_$region $tap $x $y]
+        set names {}
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
+        dict set roots $region [list $net $names]
+        puts [format "cts: %d registers of %s in region %s at (%.1f, %.1f) um, tapped from %s %.1f um away" \
+            [llength $names] $port $region [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$tap getName] \
+            [ord::dbu_to_microns $best]]
     }
     return $roots
 }
@@ -927,17 +1017,17 @@ proc remove_idle_clock_buffers {} {
     return $removed
 }
 
-# Delay the regions' drivers until every region's mean arrival meets the latest
-# The target is the latest region's mean in the first round and stays there, since a
-# buffer's delay varies with where it lands. Each round estimates once, then puts in
+# Delay the regions' drivers until every region's mean arrival meets a target
+# The target, unless given, is the latest region's mean in the first round and stays
+# there, since a buffer's delay varies with where it lands. A region takes its lag in whole
+# steps, rounded down (rounding 0.0) or to the nearest (0.5). Gives the buffers added and the target. Each round estimates once, then puts in
 # front of each early region as many buffers as its lag holds at the given delay a buffer.
-proc balance_regions {regions region_pins corner master_name step_ps} {
+proc balance_regions {regions region_pins corner master_name step_ps prefix rounding {target ""}} {
     set steps 0
     set nets [dict create]
     dict for {region entry} $regions {
         dict set nets $region [lindex $entry 0]
     }
-    set target ""
     for {set round 0} {$round < 3} {incr round} {
         estimate_parasitics -placement
         sta::worst_slack_cmd max
@@ -954,10 +1044,10 @@ proc balance_regions {regions region_pins corner master_name step_ps} {
         }
         set added 0
         dict for {region mean} $means {
-            set count [expr {max(0, int(($target - $mean) / $step_ps + 0.5))}]
+            set count [expr {max(0, int(($target - $mean) / $step_ps + $rounding))}]
             puts [format "cts: region %s at %.1f ps against %.1f ps, %d buffers" $region $mean $target $count]
             for {set index 0} {$index < $count} {incr index} {
-                dict set nets $region [pad_net [dict get $nets $region] $master_name clkbuf_region_delay_${region}_${round}_$index]
+                dict set nets $region [pad_net [dict get $nets $region] $master_name ${prefix}_${region}_${round}_$index]
                 incr added
             }
         }
@@ -966,5 +1056,5 @@ proc balance_regions {regions region_pins corner master_name step_ps} {
             break
         }
     }
-    return $steps
+    return [list $steps $target]
 }
