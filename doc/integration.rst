@@ -99,10 +99,11 @@ Routed stages of the top
 ------------------------
 
 The top's routed stages each read the previous stage's checkpoint and write
-their own folder. The stage ``engine-eco`` repairs timing on the extracted
-wires of the frozen flow. It is not the ECO for the kit update. The final
-stage reads the repair stage's checkpoint, so ``engine-final`` runs the
-detailed route, the repair and the fill in turn.
+their own folder. The stage ``engine-repair`` repairs the clock and timing on
+the extracted wires of the frozen flow and routes its changes in the same
+session. It is not the ECO for the kit update. The final stage reads the
+repair stage's checkpoint, so ``engine-final`` runs the detailed route, the
+repair and the fill in turn.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +126,9 @@ detailed route, the repair and the fill in turn.
      - ``build/lrc_engine/drt/``
      - ``lrc_engine.odb``, ``report.txt``, ``timing.rpt``, ``drc.rpt``
    * - repair on the extracted wires
-     - ``engine-eco``
-     - ``build/lrc_engine/eco/``
-     - ``lrc_engine.odb``, ``report.txt``, ``timing.rpt``
+     - ``engine-repair``
+     - ``build/lrc_engine/repair/``
+     - ``lrc_engine.odb``, ``lrc_engine.spef``, ``report.txt``, ``timing.rpt``, ``drc.rpt``, ``swaps.txt``
    * - fill, extraction and stream
      - ``engine-final``
      - ``build/lrc_engine/final/``
@@ -241,7 +242,7 @@ derives the split and the bump pitch that the top's share needs.
      - Measured
    * - lrc_slice
      - 0.8%
-     - 0.61% (4.26 mV) at 146.2 mW, sign-off of runs r10 and r11
+     - 0.61% (4.26 mV) at 146.2 mW, sign-off of runs r10 and r11; 0.61% (4.27 mV) at 149.6 mW with the partition's own bench, release run r20
    * - lrc_engine
      - 2.2%
      - 2.12% on VDD and 2.07% on VSS at 641 mW, sign-off of run r12 (r11: 5.83% and 6.21%, missed)
@@ -357,29 +358,26 @@ steps of ``flow/engine/tree.tcl``.
    ``build/lrc_slice/final/report.txt``. It is never more than 5 ps under
    the trunk budget. The new upper nets get the double rule too.
 #. Setup is repaired, then hold at the slow and fast corners in both modes.
-#. After detailed route, the repair stage on the routed wires
-   (``flow/engine/eco.tcl``) reads the extraction and takes a delay buffer
-   out of each region that routed late by a step (one BUFx12, 23.5 ps at
-   SS) or more. A buffer beside each partition clock pin, sized on the
-   routed wires, brings the trunk just under its budget. It then repairs
-   slew, capacitance, setup and hold in both modes, legalizes, and routes
-   the changed nets with their neighbours' nets again. Taking the double
-   rule off the 90 nets that the router left in ``Rect Only`` violations
-   (run r10) slowed the trunk by 33 ps and left five of them open, so that
-   repair was withdrawn.
-#. The edit stage (``flow/engine/edit.tcl``) feeds a region driver from
-   its hub's input net where the driver lies nearer the hub's own driver
-   than the hub (the channel-west region), and sizes up the driver of each
-   net over the slew limit on its routed wire. It routes those nets in two
-   iterations and extracts them.
-#. The trim stage (``flow/engine/trim.tcl``) balances the core clock at SS
-   and FF by the Vt of its buffers, which changes no outline, pin or wire.
-   Each move speeds the branch of the latest sink or slows the branch of
-   the earliest, one buffer or one buffer with every buffer below it,
-   until the skew it estimates is 85 ps or no move lowers it; a partition's
-   sinks count as its pin's arrival plus the partition's own insertion from
-   its report. Setup is then repaired by Vt swaps alone, and hold by
-   buffers only if a swap broke it.
+#. After detailed route, the repair stage (``flow/engine/repair.tcl``)
+   reads the detailed route's extraction and takes a delay buffer out of
+   each region that routed late by a step (one BUFx12, 23.5 ps at SS) or
+   more. A buffer beside each partition clock pin, sized with its new nets
+   on placement estimates, brings the trunk just under its budget. The
+   core clock is then balanced at SS and FF by the Vt of its buffers, which
+   changes no outline or pin. Each move speeds the branch of the latest
+   sink or slows the branch of the earliest, one buffer or one buffer with
+   every buffer below it, until the skew it estimates is 85 ps or no move
+   lowers it, and the registers on port paths lie within 48 ps of their
+   mean; a partition's sinks count as its pin's arrival plus the
+   partition's own insertion from its report.
+#. The same stage repairs slew, capacitance, setup and hold in both modes
+   with the new nets on placement estimates, legalizes the new and changed
+   cells between the locked ones, and routes every changed net and its
+   neighbours' nets in detail, then the signal nets of the router's last
+   violations once more. It stops unless the router ends with no
+   violation. Taking the double rule off the 90 nets that the router left
+   in ``Rect Only`` violations (run r10) slowed the trunk by 33 ps and left
+   five of them open, so that repair was withdrawn.
 
 Inside the partition, ``flow/slice/cts.tcl`` builds one register tree of LVT
 buffers in the same clusters and hangs each macro clock pin on its own

@@ -22,7 +22,7 @@ ENGINE_SLICE_ODB := $(or $(ENGINE_SLICE_ODB),$(firstword $(wildcard $(ENGINE_SLI
 export ENGINE_SLICE_ODB
 
 .PHONY: engine-libs engine-synth engine-views engine-scan engine-floorplan engine-place engine-stitch engine-ir engine-early engine-clean
-.PHONY: engine-cts engine-grt engine-drt engine-eco engine-edit engine-mend engine-mend-route engine-trim engine-polish engine-final
+.PHONY: engine-cts engine-grt engine-drt engine-repair engine-final
 
 # Stage hashes
 # Each stage rebuilds when the hash of its inputs' content changes, as the partition's
@@ -163,24 +163,17 @@ $(ENGINE_STITCHED): $(ENGINE_BUILD)/stitch/inputs.sha | $(ENGINE_PLACED)
 	cat $(ENGINE_BUILD)/stitch/report.txt
 
 # Clock tree, global and detailed route, repair on the routed wires and the final database
-# The final database is filled from the trim stage's checkpoint, so engine-final runs
-# drt, eco, mend, mend_route, trim, polish and final in turn. The tree stage reads the partition's report for its insertion.
+# The final database is filled from the repair stage's checkpoint, so engine-final runs
+# drt, repair and final in turn. The tree and repair stages read the partition's report for its insertion.
 ENGINE_SESSION := flow/engine/session.tcl flow/engine/tree.tcl flow/engine/engine_kit.tcl flow/common/figures.tcl \
 	flow/common/checks.tcl constraints/lrc_engine.func.sdc constraints/lrc_engine.shift.sdc $(ENGINE_SLICE_LIBS)
 ENGINE_SLICE_REPORT = $(if $(ENGINE_SLICE_ODB),$(dir $(ENGINE_SLICE_ODB))report.txt)
 ENGINE_FINAL := $(ENGINE_BUILD)/final/lrc_engine.odb
-# Rounds of repair on the routed wires, each routed and extracted before the next
-ENGINE_ECO_ROUNDS := 1
 
 engine-cts: $(ENGINE_BUILD)/cts/lrc_engine.odb
 engine-grt: $(ENGINE_BUILD)/grt/lrc_engine.odb
 engine-drt: $(ENGINE_BUILD)/drt/lrc_engine.odb
-engine-eco: $(ENGINE_BUILD)/eco/lrc_engine.odb
-engine-edit: $(ENGINE_BUILD)/edit/lrc_engine.odb
-engine-mend: $(ENGINE_BUILD)/mend/lrc_engine.odb
-engine-mend-route: $(ENGINE_BUILD)/mend_route/lrc_engine.odb
-engine-trim: $(ENGINE_BUILD)/trim/lrc_engine.odb
-engine-polish: $(ENGINE_BUILD)/polish/lrc_engine.odb
+engine-repair: $(ENGINE_BUILD)/repair/lrc_engine.odb
 engine-final: $(ENGINE_FINAL) $(ENGINE_BUILD)/final/lrc_engine.gds $(ENGINE_BUILD)/final/lrc_engine.png
 
 $(ENGINE_BUILD)/cts/inputs.sha: $(ENGINE_BUILD)/stitch/inputs.sha $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) FORCE
@@ -192,26 +185,11 @@ $(ENGINE_BUILD)/grt/inputs.sha: $(ENGINE_BUILD)/cts/inputs.sha $(ENGINE_SESSION)
 $(ENGINE_BUILD)/drt/inputs.sha: $(ENGINE_BUILD)/grt/inputs.sha $(ENGINE_SESSION) FORCE
 	@$(HASH) $@ $< flow/engine/drt.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
 
-$(ENGINE_BUILD)/eco/inputs.sha: $(ENGINE_BUILD)/drt/inputs.sha $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) FORCE
-	@$(HASH) $@ $< flow/engine/eco.tcl flow/engine/reroute.tcl $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) --text "$(ENGINE_ECO_ROUNDS)" $(ENGINE_TOOL_TEXT)
-
-$(ENGINE_BUILD)/edit/inputs.sha: $(ENGINE_BUILD)/eco/inputs.sha $(ENGINE_SESSION) FORCE
-	@$(HASH) $@ $< flow/engine/edit.tcl flow/engine/trim_common.tcl flow/engine/reroute.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
-
-$(ENGINE_BUILD)/mend/inputs.sha: $(ENGINE_BUILD)/eco/inputs.sha $(ENGINE_SESSION) FORCE
-	@$(HASH) $@ $< flow/eco/engine_repair.tcl flow/engine/reroute.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
-
-$(ENGINE_BUILD)/mend_route/inputs.sha: $(ENGINE_BUILD)/mend/inputs.sha $(ENGINE_SESSION) FORCE
-	@$(HASH) $@ $< flow/eco/engine_route.tcl flow/engine/reroute.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
-
-$(ENGINE_BUILD)/trim/inputs.sha: $(ENGINE_BUILD)/mend_route/inputs.sha $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) FORCE
-	@$(HASH) $@ $< flow/engine/trim.tcl flow/engine/trim_common.tcl flow/engine/reroute.tcl $(ENGINE_SESSION) \
+$(ENGINE_BUILD)/repair/inputs.sha: $(ENGINE_BUILD)/drt/inputs.sha $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) FORCE
+	@$(HASH) $@ $< flow/engine/repair.tcl flow/engine/reroute.tcl flow/engine/trim_common.tcl $(ENGINE_SESSION) \
 		$(ENGINE_SLICE_REPORT) $(ENGINE_TOOL_TEXT)
 
-$(ENGINE_BUILD)/polish/inputs.sha: $(ENGINE_BUILD)/trim/inputs.sha $(ENGINE_SESSION) FORCE
-	@$(HASH) $@ $< flow/engine/polish.tcl flow/engine/reroute.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
-
-$(ENGINE_BUILD)/final/inputs.sha: $(ENGINE_BUILD)/polish/inputs.sha $(ENGINE_SESSION) FORCE
+$(ENGINE_BUILD)/final/inputs.sha: $(ENGINE_BUILD)/repair/inputs.sha $(ENGINE_SESSION) FORCE
 	@$(HASH) $@ $< flow/engine/final.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
 
 $(ENGINE_BUILD)/cts/lrc_engine.odb: $(ENGINE_BUILD)/cts/inputs.sha | $(ENGINE_STITCHED)
@@ -229,61 +207,19 @@ $(ENGINE_BUILD)/drt/lrc_engine.odb: $(ENGINE_BUILD)/drt/inputs.sha | $(ENGINE_BU
 	openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/drt.log flow/engine/drt.tcl
 	cat $(@D)/report.txt
 
-$(ENGINE_BUILD)/eco/lrc_engine.odb: $(ENGINE_BUILD)/eco/inputs.sha | $(ENGINE_BUILD)/drt/lrc_engine.odb
+# Repair on the routed wires, routed in the same session
+# The clock is balanced on the detailed route's extraction (delay buffers of late regions,
+# a buffer at each partition pin, Vt of the clock buffers), then slew, setup and hold are
+# repaired, the changed nets routed in detail and the route's last violations routed again.
+# Every detailed route in a new session first counts the markers that the route before it
+# left, over the whole die, so the chain has one route after the detailed route.
+$(ENGINE_BUILD)/repair/lrc_engine.odb: $(ENGINE_BUILD)/repair/inputs.sha | $(ENGINE_BUILD)/drt/lrc_engine.odb
 	mkdir -p $(@D)
-	for round in $$(seq 1 $(ENGINE_ECO_ROUNDS)); do \
-	  ENGINE_ECO_ROUND=$$round ENGINE_ECO_ROUNDS=$(ENGINE_ECO_ROUNDS) ENGINE_SLICE_REPORT=$(ENGINE_SLICE_REPORT) \
-	    openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/round$$round.log flow/engine/eco.tcl || exit 1; \
-	done
-	cat $(@D)/round*.report.txt $(@D)/lrc_engine.report.txt
-
-# Edits on the routed database that need new wires: a region fed ahead of its hub and
-# drivers sized up for slew, routed and extracted (run r16, by hand)
-# r16's edit routed its nets in two iterations and left the core clock up to 658.3 ps at SS
-# and hold at -240.7 ps, and no size of four of the five drivers met the slew limit on its
-# wire, so the stage is not part of the chain.
-$(ENGINE_BUILD)/edit/lrc_engine.odb: $(ENGINE_BUILD)/edit/inputs.sha | $(ENGINE_BUILD)/eco/lrc_engine.odb
-	mkdir -p $(@D)
-	openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/edit.log flow/engine/edit.tcl
+	ENGINE_SLICE_REPORT=$(ENGINE_SLICE_REPORT) \
+	  openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/repair.log flow/engine/repair.tcl
 	cat $(@D)/report.txt
 
-# Mend: the repair round's misses repaired in a session of its own, then routed in another
-# The repair round routes its changes in the session that made them, after an incremental
-# global route, and r13 to r17 left 6 to 25 pins over the slew limit on nets that it had
-# buffered at the west partition's edge. The kit-update ECO's repair and route stages,
-# which mended the same nets on r16's database (e2: 8 slew pins before its repair, none
-# after its route), run here with the frozen kit and no swapped cells: the repair times
-# its own new nets on placement estimates under the extracted wires, locks every cell it
-# leaves as it was, and the route starts from the checkpoint in a new session.
-$(ENGINE_BUILD)/mend/lrc_engine.odb: $(ENGINE_BUILD)/mend/inputs.sha | $(ENGINE_BUILD)/eco/lrc_engine.odb
-	mkdir -p $(@D)
-	: > $(@D)/swapped.txt
-	STAGE_DIR=$(@D) STAGE_INPUT=$(ENGINE_BUILD)/eco/lrc_engine.odb ECO_SPEF=$(ENGINE_BUILD)/eco/lrc_engine.spef \
-	  ECO_SWAPPED=$(@D)/swapped.txt openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/repair.log flow/eco/engine_repair.tcl
-	cat $(@D)/report.txt
-
-$(ENGINE_BUILD)/mend_route/lrc_engine.odb: $(ENGINE_BUILD)/mend_route/inputs.sha | $(ENGINE_BUILD)/mend/lrc_engine.odb
-	mkdir -p $(@D)
-	STAGE_DIR=$(@D) STAGE_INPUT=$(ENGINE_BUILD)/mend/lrc_engine.odb ECO_REROUTED=$(ENGINE_BUILD)/mend/rerouted.txt \
-	  openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/route.log flow/eco/engine_route.tcl
-	cat $(@D)/report.txt
-
-# Trim: the core clock balanced by the Vt of its buffers, setup repaired by Vt swaps
-$(ENGINE_BUILD)/trim/lrc_engine.odb: $(ENGINE_BUILD)/trim/inputs.sha | $(ENGINE_BUILD)/mend_route/lrc_engine.odb
-	mkdir -p $(@D)
-	TRIM_START=$(ENGINE_BUILD)/mend_route/lrc_engine ENGINE_SLICE_REPORT=$(ENGINE_SLICE_REPORT) \
-	  openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/trim.log flow/engine/trim.tcl
-	cat $(@D)/report.txt
-
-# Polish: the nets of the mend route's last violations routed again (run r18: one metal
-# spacing to a VDD via stack on M3 failed sign-off's routing check)
-$(ENGINE_BUILD)/polish/lrc_engine.odb: $(ENGINE_BUILD)/polish/inputs.sha | $(ENGINE_BUILD)/trim/lrc_engine.odb
-	mkdir -p $(@D)
-	POLISH_DRC=$(ENGINE_BUILD)/mend_route/drc.rpt \
-	  openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/polish.log flow/engine/polish.tcl
-	cat $(@D)/report.txt
-
-$(ENGINE_FINAL): $(ENGINE_BUILD)/final/inputs.sha | $(ENGINE_BUILD)/polish/lrc_engine.odb
+$(ENGINE_FINAL): $(ENGINE_BUILD)/final/inputs.sha | $(ENGINE_BUILD)/repair/lrc_engine.odb
 	mkdir -p $(@D)
 	openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/final.log flow/engine/final.tcl
 	cat $(@D)/report.txt
@@ -309,6 +245,17 @@ $(ENGINE_BUILD)/final/lrc_engine.gds: $(ENGINE_BUILD)/final/gds.sha | $(ENGINE_F
 $(ENGINE_BUILD)/final/lrc_engine.png: $(ENGINE_BUILD)/final/image.sha | $(ENGINE_FINAL)
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/common/layout_image.py $(ENGINE_BUILD)/final/lrc_engine.def $@ \
 	  $(ENGINE_LEFS) $(ENGINE_IMAGE_MACROS) --leave-out FILLER --wires M4 M5 M6 M7 --clock --width 1000
+
+# Clock tree figures of a stage at SS, TT and FF, on estimated wires
+# The partition's sinks come from its flat clock report (make clock-report-slice).
+.PHONY: tree-estimate-engine
+ESTIMATE_STAGE ?= grt
+tree-estimate-engine:
+	@test -s build/flat_sta/lrc_slice/func_FF.clocks.txt || { echo "tree-estimate-engine: run make clock-report-slice first"; exit 1; }
+	ESTIMATE_ODB=$(ENGINE_BUILD)/$(ESTIMATE_STAGE)/lrc_engine.odb ESTIMATE_OUTPUT=$(ENGINE_BUILD)/$(ESTIMATE_STAGE)/estimate.txt \
+	  ESTIMATE_PARTITION=build/flat_sta/lrc_slice openroad -exit -no_init -threads 4 \
+	  -log $(ENGINE_BUILD)/$(ESTIMATE_STAGE)/estimate.log flow/engine/tree_estimate.tcl
+	cat $(ENGINE_BUILD)/$(ESTIMATE_STAGE)/estimate.txt
 
 # Static drop estimate from the bumps, with the specification's block power
 engine-ir: $(ENGINE_BUILD)/place/ir_VDD.csv
