@@ -96,25 +96,19 @@ include flow/eco/eco.mk
 include flow/common/views.mk
 
 # Full sign-off of both levels and their ECOs with the project's own checks
-# Every level and its ECO is rebuilt from its sources to GDS first. The command's verdicts
-# and figures go to runs/signoff.csv; each own check runs even when an earlier one fails.
+# Every level and its ECO is rebuilt from its sources to GDS first, in the order and
+# lanes of flow/common/signoff.mk. The command's verdicts and figures go to
+# runs/signoff.csv; each own check runs even when an earlier one fails.
 SIGNOFF_OWN_CHECKS := scan-flush-slice scan-flush-engine flat-sta-slice flat-sta-engine clock-report-slice \
 	clock-report-engine metrics-slice metrics-engine xcheck withdrawn-slice withdrawn-engine
 SIGNOFF_OWN_ECO_CHECKS := eco-scan-flush-slice eco-scan-flush-engine eco-flat-sta-slice eco-flat-sta-engine \
 	eco-clock-report-slice eco-clock-report-engine eco-metrics-slice eco-metrics-engine eco-withdrawn-slice \
 	eco-withdrawn-engine
-SIGNOFF_STEPS := signoff-slice signoff-engine signoff-eco-slice signoff-eco-engine signoff-own signoff-own-eco
 
-.PHONY: signoff signoff-slice signoff-engine signoff-own signoff-own-eco
+include flow/common/signoff.mk
 
-signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "signoff: $$step"; \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+# One level's sign-off or own checks alone
+.PHONY: signoff-slice signoff-engine signoff-own signoff-own-eco
 
 signoff-slice: slice-final
 	signoff run $(SLICE_SIGNOFF) -j 8 --record
