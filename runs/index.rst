@@ -332,6 +332,50 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 1 (router)
      - 87.6%
      - 9,804.6
+   * - r20
+     - lrc_slice
+     - 7cf66e8, own port-level bench
+     - release runs of r19's final and e1's ECO with the partition's own bench (sign-off figures)
+     - +74.2
+     - 0
+     - +11.8
+     - not run
+     - 0 (sign-off)
+     - 53.1%
+     - 3,016.5
+   * - r21
+     - lrc_slice
+     - 7cf66e8, grt.tcl routing once
+     - global route after repair, from r19's clock tree (stage 1,641 s, r19 2,867 s)
+     - +107.0
+     - 0
+     - +13.3
+     - 10
+     - not run
+     - 53.1%
+     - 3,014.5
+   * - r22
+     - lrc_engine
+     - 7cf66e8 with flow/engine/repair.tcl
+     - one repair stage on the routed wires in place of eco, mend, mend_route, trim and polish (written, not run)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r23
+     - lrc_engine
+     - 7cf66e8 with the buffered core trunk
+     - clock tree with placement estimates (probe v6); flat core skew estimate 100.5, 90.6 and 86.1 ps at SS, TT and FF; not routed
+     - 0.0
+     - 0.0
+     - +9.1
+     - not run
+     - not run
+     - 87.0%
+     - 9,381.4
 
 The top's utilization counts the four partitions as blocks. Of the space
 outside them, cells take 31.9% in r02 and 37.6% in r04.
@@ -340,12 +384,14 @@ Records: r01_slice_place.rst, r02_engine_place.rst,
 r03_r04_scan_place.rst, r05_slice_routed.rst, r06_slice_final.rst,
 r07_slice_final.rst, r08_engine_tree.rst, r09_engine_routed.rst,
 r10_full_pass.rst, r11_full_pass.rst, r12_full_pass.rst (with r12_clock.rst,
-r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst, r17_repair_estimates.rst, r18_mend.rst, r19_rebuild.rst, e2_engine_eco.rst, e3_engine_eco_trim.rst and e4_engine_eco.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
+r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst, r17_repair_estimates.rst, r18_mend.rst, r19_rebuild.rst, r20_slice_bench.rst, r21_slice_stage_time.rst, r22_engine_repair_stage.rst, r23_engine_core_trunk.rst, e2_engine_eco.rst, e3_engine_eco_trim.rst and e4_engine_eco.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
 stage, r08's is the top after its clock tree with placement estimates, and
 r09's top row is its global route after repair, with global-route estimates,
 and r10's top row its detailed route, extracted, before the repair on the
 routed wires. r11's top row is its final database, filled from the detailed
-route. From r12 on, the hold column gives the worst of SS and FF. Whole sign-off runs write
+route. r20's row gives the sign-off's figures of r19's final database, which
+its release run read. r21's row is its global route after repair, with global-route
+estimates. From r12 on, the hold column gives the worst of SS and FF. Whole sign-off runs write
 their figures to runs/signoff.csv. r05's
 timing is with parasitics extracted from the routed wires, hold before its
 repair.

@@ -22,7 +22,7 @@ with its build folder.
 
 ## Status
 
-The design is not signed off as a whole: the frozen partition and top pass sign-off, and so does an ECO of the top (e3), but from r16, not from the current frozen top. The ECO of the current frozen top (e4, from r18) passes the project's flat timing, and its sign-off was cut off with its build folder before a verdict. The project's own clock report fails on every top (core skew over 100 ps). Each figure below names the run that made
+The design is not signed off as a whole: the frozen partition and top pass sign-off, and so does an ECO of the top (e3), but from r16, not from the current frozen top. The ECO of the current frozen top (e4, from r18) passes the project's flat timing, and its sign-off was cut off with its build folder before a verdict. The project's own clock report fails on every top (core skew over 100 ps at SS). The committed flow is newer than the one that built these databases: the partition's global route routes once (r21), the top's tree stage feeds its regions from a buffered trunk (r23) and the top's chain has one repair stage after detailed route (r22); none of them has built a signed-off database yet. Each figure below names the run that made
 it. The frozen top's run r18 used the flow of commit 2187cd3 from r16's
 repair round (flow of commit 7fe613b), the top's ECO e2 the flow of
 commit de73cf7 and e3 e2's route with the trim of commit 2187cd3, and the
@@ -31,8 +31,8 @@ partition's runs the flow and RTL of commit 467e7b2 and later
 
 | Database | Run | `signoff run` | Open |
 |---|---|---|---|
-| lrc_slice, frozen | r11 | SIGNOFF PASS, 27 checks | at a release, mutants 25 of 30 |
-| lrc_slice, kit-update ECO | e1 (signed off again on its rebuilt GDS in e2) | SIGNOFF PASS, 29 checks | at a release, mutants 25 of 30 |
+| lrc_slice, frozen | r11 (r19 rebuilt) | SIGNOFF PASS, 28 checks with its own bench (r20) | at a release, no verdict yet with the renewed record |
+| lrc_slice, kit-update ECO | e1 (signed off again on its rebuilt GDS in e2) | SIGNOFF PASS, 29 checks by the top's bench | at a release, record alone, as the frozen partition before its --record run (r20) |
 | lrc_engine, frozen | r18 | SIGNOFF PASS, 29 checks | own clock report: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (limit 100; r16: 112.4 ps at FF alone) |
 | lrc_engine, kit-update ECO | e3 (e2's route, trim of commit 2187cd3) | SIGNOFF PASS, 30 checks (e2: SIGNOFF FAIL on clocks) | e3 starts from r16, not r18; own flat timing: hold -3.4 ps at FF on 5 input-port paths; own clock report: skew 106.1, 103.2 and 118.2 ps, trunk 200.2 ps at SS |
 | lrc_engine, kit-update ECO of r18 | e4 (flow of commit cf966cc) | no verdict: cut off after 15 checks passed (slack 42 of 42, electrical, frozen, equiv among them) | own flat timing passes (hold +3.0 ps at FF); own clock report: skew 101.6, 108.7 and 121.7 ps; scan flush, metrics and withdrawn twins not run; files lost before commit (runs/e4_engine_eco.rst) |
@@ -53,6 +53,11 @@ miss is the channel-west region, whose clock runs from `wire8083` down to
 the south-west hub and back over 229 um of wire, which a faster Vt does
 not shorten; r18's trim took three of r16's seven clock moves, so the
 skew is over 100 ps at SS and TT as well as at FF.
+The flow now makes the fixes of the repair round, mend, trim and polish
+in one repair stage after the detailed route (`flow/engine/repair.tcl`),
+which routes its changes in its own session; it has not yet built a
+database (runs/r22_engine_repair_stage.rst), so r18's database was built
+by the earlier chain.
 
 The top's ECO (run e2, runs/e2_engine_eco.rst) starts from r16's final database.
 Its repair times the nets it changes on placement estimates, and so
@@ -78,11 +83,11 @@ region takes one port register 0.8 ps past its limit, the skew at TT over
 | Partition utilization 54% | 53.1% final | 53.2% | r11, e1 |
 | Channels between partitions at most 12 um | 11.72 um vertical, 11.88 um horizontal | the same | r11, e2 |
 | Static IR drop 3% per rail (0.8% partition, 2.2% top) | lrc_slice 0.61%; lrc_engine 2.12% from the bumps at 641 mW | 0.61%; ir passes at 643.6 mW | r11, r13; e1, e2 sign-off |
-| Power | lrc_slice 146.2 mW at TT in the workload; lrc_engine 642.4 mW | 146.4 mW; 643.6 mW | r11, r16; e1, e2 sign-off |
+| Power | lrc_slice 149.6 mW at TT in its own bench's workload (146.2 mW in the top's, r11); lrc_engine 642.4 mW with the partitions at 146.2 mW | 149.9 mW (146.4 mW in the top's); 643.6 mW | r20, r16; r20, e2 sign-off |
 | Cells: 25,000 per partition, top about 34,000 | lrc_slice 16,256 synthesized, 23,402 placed with the tree and hold buffers; lrc_engine 44,344 synthesized, 57,912 final | 23,419; 57,902 | r11, r13, r18; e1, e2 |
 | Withdrawn cells after the kit update | 8 ICGx1 in each partition, none at the top | none at either level | r11, r16; e1, e2 withdrawn count |
-| Mutants: 26 of 30, 14 of 20 in control logic | lrc_slice 83.3% and 95.0% by the design's own bench; lrc_engine 29 of 30 and 19 of 20 | passes at both levels in sign-off (the RTL is the frozen one) | r12, signoff run --only mutants; e1, e2 sign-off |
-| Coverage: 90% of lines and branches | lrc_slice 100% and 100%; lrc_engine 100% and 100% | passes at both levels in sign-off | r11 sign-off; e1, e2 sign-off |
+| Mutants: 26 of 30, 14 of 20 in control logic | lrc_slice 30 of 30 and 20 of 20 by its own port-level bench at a release (r11, by the top's bench: 25 of 30); lrc_engine 29 of 30 and 19 of 20 | passes at both levels in sign-off (the RTL is the frozen one) | r12, signoff run --only mutants; e1, e2 sign-off |
+| Coverage: 90% of lines and branches | lrc_slice 100% and 100% by its own bench (139 lines, 45 branches); lrc_engine 100% and 100% | passes at both levels in sign-off | r20, r11 sign-off; e1, e2 sign-off |
 
 ## Release 1.0
 
@@ -95,8 +100,8 @@ far, each on the database named:
 
 | Configuration | Database | `signoff run --release` |
 |---|---|---|
-| signoff/lrc_slice.toml | r11 | fails mutants alone, 25 of 30 against 85%, because a release counts the top-level bench alone (Open items) |
-| signoff/lrc_slice_eco.toml | e1, rebuilt | fails mutants alone, 25 of 30, for the same reason |
+| signoff/lrc_slice.toml | r11 (r19 rebuilt) | run r20, with the partition's own bench: 28 checks pass, mutants 30 of 30 and 20 of 20 among them; record failed, because the bench's figures and power (149.6 mW against 146.18 mW) were not yet recorded; `signoff run signoff/lrc_slice.toml --record` then gave SIGNOFF PASS, 28 checks, with the own bench and renewed them, and the release run after it had not ended at this commit. Before r20: mutants alone failed, 25 of 30, by the top's bench |
+| signoff/lrc_slice_eco.toml | e1, rebuilt | run r20: 29 checks pass, mutants 30 of 30 and 20 of 20 among them; record fails for the same reason (149.9 mW against 146.38 mW). Before r20: mutants alone failed, 25 of 30 |
 | signoff/lrc_engine.toml | r16 | 29 checks pass, electrical fails (6, 4 and 4 slew pins). On r18, which passes sign-off, the release run was cut off with its build folder after routing, grid, coverage and rtl had passed: no verdict |
 | signoff/lrc_engine_eco.toml | e2 | 30 checks pass, clocks fails (`core_rst_n_reg` 50.8 ps from the port registers' mean at FF); not run on e3, which passes sign-off, nor on e4 |
 
@@ -233,7 +238,16 @@ Open items:
   451.7 ps at SS against the others' 438.4 ps); hold repair then added 183
   buffers, the rerouted nets at the west partition's edge took long ways,
   and the extracted round read setup -508.8 ps at SS and 204 slew pins, so
-  it was stopped before the trim.
+  it was stopped before the trim. The fifth attempt, r23
+  (runs/r23_engine_core_trunk.rst), changes the tree stage itself: a
+  buffered trunk runs through the channels, strips and rows, and each
+  region is fed from the trunk buffer nearest its centroid. On the same
+  placement estimates (`make tree-estimate-engine`) its core skew is
+  100.5, 90.6 and 86.1 ps at SS, TT and FF against 106.5, 94.2 and 87.3
+  ps for the hub tree. That is not yet the 90 ps at SS that routing
+  needs, so it was not routed, and the committed flow's tree stage has
+  built no routed database. The clock report now judges its budgets at
+  SS, where the specification sets them, and prints TT and FF beside it.
 - The same region in the top's ECO (e2): with 8% more wire capacitance the
   skew is 103.3 ps at TT and 118.4 ps at FF, the trunk to `u_slice2` 200.2
   ps at SS, and `core_rst_n_reg`, which lies in that region, arrived 50.8
@@ -283,27 +297,35 @@ Open items:
   442, 440, 8, 1) passed too; the ECO route of r18, stopped early, met
   DRT-1231 at `fill_data[136]_reg/SE` in its third iteration and had
   restarted.
-- The partition's mutants at a release: `signoff run
-  signoff/lrc_slice.toml --release` and the same for
-  signoff/lrc_slice_eco.toml (e2) fail only mutants, 25 of 30 (83.3%
-  against 85%), since a release counts the top-level bench alone. The five
-  survivors invert one product bit of the multiply-accumulate array by a
-  constant, and every drained word sums exactly twelve products (interface,
-  Stripes), so the flips cancel and no stimulus at the top's ports shows
-  them. The partition's port-level bench catches all five.
+- The partition's release (run r20, runs/r20_slice_bench.rst): the
+  partition's port-level bench is now the bench of its design file, so a
+  release judges the partition by it. By the top's bench a release caught
+  25 of 30 mutants (83.3% against 85%), because five survivors invert one
+  product bit of the multiply-accumulate array and every stripe at the top
+  sums exactly twelve products, so the flips cancel. The port-level bench
+  catches all 30 and all 20 in control logic, and its workload gives the
+  partition's power, 149.6 mW at TT (149.9 mW on the ECO). Both `signoff
+  run --release` runs now fail record alone: runs/signoff.csv still holds
+  the top bench's figures for the partition, and a `signoff run
+  signoff/lrc_slice.toml --record` (and the same for the ECO) must renew
+  them. The top reads each partition at its own run's power, so the top's
+  power rises by about 14 mW and its static drop, 2.12% at 641 mW, to about
+  2.17% against 2.2% (scaled, not run).
 - The top's static drop passes with little margin: 2.12% on VDD and 2.07%
   on VSS against 2.2% (r12 sign-off). The drop analysis draws a
   partition's whole current into its pins along its centre row, and the
   grid is laid for that.
 - `make signoff` has not been run as one command from an empty build
-  folder: the layout of both levels and both ECOs takes about nine to
-  ten hours of machine time, one stage after another. r18 was built from
-  r16's repair round (its checkpoint and input hashes), not from an empty
-  folder. Every stage of both levels and of both ECOs rebuilds on the
-  content of its inputs, so a build interrupted between stages resumes
-  from the last finished stage. In r19 the partition alone took 3 hours
-  21 minutes from an empty build folder to GDS (its detailed route 99
-  minutes, r11's 50), and the top's chain did not end in the session.
+  folder. It now runs as a parallel build in two lanes (Full sign-off
+  run), but its critical path is about 15 hours on this machine, bounded
+  by four whole-die detailed routes, so it does not fit one 6-hour session.
+  The top's chain after detailed route is now one repair stage that
+  routes its changes in its own session (`flow/engine/repair.tcl`, run
+  r22), which has not yet built a database, and the partition's global
+  route routes once (r21), which changes its database, so neither level's
+  signed-off database (r11, r18) is what the committed flow builds. In r22's probe
+  the top's detailed route of r18's tree took 61 minutes on 10 threads for
+  its first iteration alone.
 - The top's views for integration (doc/integration.rst): the frozen set
   was rebuilt from r18 and checked (59,304 nets in each SPEF); the ECO set
   has not been built from e4.
@@ -355,7 +377,7 @@ the route restarts).
 | models/ | simulation models of the three SRAM macros, with the kit's pin names |
 | tb/ | the self-checking top-level testbench |
 | model/ | the Python reference model and the generator of tests/cases/ |
-| tests/ | test cases, the model's self-test, unit benches of the partition and the solver, the scan flush benches |
+| tests/ | test cases, the model's self-test, the partition's port-level bench (its sign-off bench), unit benches of the partition and the solver, the scan flush benches |
 | constraints/ | SDC for each level and mode (func, shift) |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and make rules |
 | scripts/ | the floorplan and scan check, metrics, flat timing, scan flush, withdrawn cells, bump table |
@@ -401,3 +423,63 @@ Each stage writes a checkpoint under `build/lrc_slice/<stage>/` or
 `build/lrc_engine/<stage>/` and rebuilds only when the content of its inputs
 changes. The partition's stages use 8 threads and the top's 12 (from run
 r11), so that runs repeat exactly.
+
+### Full sign-off run
+
+`make signoff` rebuilds both levels and both ECOs from the sources to GDS,
+runs the four sign-off configurations with `--record` and runs every own
+check of both levels and both ECOs (`flow/common/signoff.mk`). Start it
+from the repository's root without `-j`. It starts a make of its own with
+`-k -j 16`, and two lanes keep the machine (15 cores, 48 GB) within its
+threads and memory. A lane is a lock under `build/signoff_steps`, held by
+one step at a time.
+
+| Lane | Steps | Threads | Peak memory |
+|---|---|---|---|
+| top | the top's chain (`make engine-final`), `signoff-engine`, the top's own checks and both scan flushes, the top's ECO (`make eco-engine`), `signoff-eco-engine` | 12 (the top's sign-off 11) | 26 GB in a detailed route (r22's probe, 10 threads) |
+| side | xcheck, `signoff-slice`, the partition's own checks, the partition's ECO (`make eco-slice`), `signoff-eco-slice`, the ECO's checks | 3 (the partition's ECO 4) | 12 to 14 GB in the ECO's repair (r19) |
+| none | the partition's chain to GDS, the top's synthesis, the kit update | 8 | 12 to 14 GB in detailed route (r19) |
+
+The top lane never holds two top routes, or a top route and a top
+sign-off, at once. The partition's ECO takes 4 threads, so it waits for
+the top's chain and runs beside the top's sign-off on 11 threads. A step
+that needs another runs only if that one passed. The top's sign-off runs
+after the partition's, whatever its verdict, because its levels check reads
+the partition's run under `build/signoff`.
+
+Each step writes `STEP.log` and a line with its status, seconds and, for a
+sign-off, its verdict under `build/signoff_steps`. Only `SIGNOFF PASS`
+passes a sign-off step. At the end the run lists every step, then the
+failed steps and the steps not run because a step they need failed, and
+fails if there are any.
+
+The schedule below comes from a run of the make rules in a scratch clone
+in which each step slept for its time. Measured times are from r19 and
+r22's probe on this machine. The top's detailed route, its repair stage, the top's
+ECO and the top's sign-offs have not run on this machine in one piece, so
+their times are estimates from r11, r18 and e4, with routes taken 1.9 times
+as long, as the partition's detailed route was in r19 against r11.
+
+| From (h:mm) | To (h:mm) | Top lane | Side lane | Other |
+|---|---|---|---|---|
+| 0:00 | 3:28 | | xcheck | partition chain, 8 threads, 3:21 (r19) |
+| 3:28 | 10:04 | top chain: views to global route 0:48 (r19), detailed route about 3:10 (iteration 0 alone 1:01 on 10 threads, r22's probe), repair about 2:15, final and GDS 0:20 | `signoff-slice` 0:31, partition's checks 0:06 | |
+| 10:04 | 11:31 | `signoff-engine` 0:31, scan flushes and the top's checks 0:40 | partition's ECO, 4 threads, 1:27 (r19) | |
+| 11:31 | 14:30 | top's ECO: views, swap and repair 0:29, route about 1:56, trim and final 0:34 | `signoff-eco-slice` 0:36, ECO checks 0:10 | |
+| 14:30 | 15:08 | `signoff-eco-engine` 0:31 | the top ECO's checks 0:38 | |
+
+The critical path is about 15 hours, so a whole run does not fit a
+6-hour session on this machine. Four whole-die detailed routes bound it:
+the partition's, the top's and those of the top's repair stage and of
+the top's ECO. The partition's global route takes about 27 minutes with
+one route (r21, from 48). Routing only the changed nets in the top's
+repair stage and in its ECO would save up to about 3 hours, and running
+the partition's ECO beside the top's chain about 55 minutes more, at 16
+threads. Every stage rebuilds on the content of its inputs, so a
+`make signoff` started again in a later session resumes from the last
+finished stage; the sign-offs and own checks then run again.
+
+The top's stages read the partition's final database and views. Starting
+them on the placed partition's abstract would save at most the top's
+views, scan and floorplan, about 4 minutes, because place, cts and global
+route judge timing on the partition's timing model.
