@@ -482,12 +482,13 @@ the stripe bit changes.
 Discard rules
 -------------
 
+A stripe ends when the beat that ends it leaves the two-beat port buffer.
 After a stripe ends, by success, by a protocol error or as a consumed stripe
-of a failed descriptor, the engine accepts and discards every beat that still
-carries that stripe's bit, with ``s_axis_tready`` high. The first beat with
-the other bit starts the next stripe at beat address 0. An extra thirteenth
-shard is therefore discarded without an error, and the stripe before it keeps
-its result.
+of a failed descriptor, the engine accepts and discards from the next cycle
+every beat that still carries that stripe's bit, with ``s_axis_tready`` high.
+The first beat with the other bit starts the next stripe at beat address 0.
+An extra thirteenth shard is therefore discarded without an error, and the
+stripe before it keeps its result.
 
 The same rule applies after a core reset. Beats with stripe bit 0 are
 discarded until a beat with bit 1 starts a stripe.
@@ -542,8 +543,10 @@ An encode ignores both masks and uses source mask 0x0FFF and target mask
 1 to 4 bits in the target mask and no bit in both. Any other rebuild fails
 with status 2.
 
-The descriptor queue holds 256 descriptors that the solver has not yet taken.
-``desc_ready`` is low exactly when it holds 256.
+The engine holds up to 259 descriptors that the solver has not yet taken,
+256 in the descriptor queue, one in its prefetch register and two in the port
+buffer. ``desc_ready`` is low while it holds 259, and it can also fall for one
+cycle when the prefetch register reloads from the queue.
 
 Completions
 ===========
@@ -607,9 +610,9 @@ Generator table
 The generator table holds eight profiles of 32 words of 64 bits. Word
 ``w = 32 x profile + 2 x row + half`` holds half of row ``row``. Word
 ``2r`` holds columns 0 to 7 of row ``r``, column ``j`` in bits ``8j+7:8j``.
-Word ``2r+1`` holds columns 8 to 11 in bits 31:0, and the engine ignores its
-bits 63:32 everywhere. ``G[r][j]`` is the coefficient of data shard ``j`` in
-shard ``r``.
+Word ``2r+1`` holds columns 8 to 11 in bits 31:0. The commit check and the
+solver ignore its bits 63:32, which the table stores and TABLE reads return.
+``G[r][j]`` is the coefficient of data shard ``j`` in shard ``r``.
 
 Commit
 ------
@@ -631,7 +634,7 @@ Each profile has a valid bit, readable in PROFILE_VALID.
 Commits queue, at most one for each profile, and the queued scans run lowest
 profile first. COMMIT bit 8 is high while a commit is queued or its scan
 runs, and the valid bit is final when bit 8 falls. On an otherwise idle table
-one commit keeps bit 8 high for 33 core cycles and two queued commits for 67.
+one commit keeps bit 8 high for 33 core cycles and two queued commits for 66.
 Host accesses and the solver's loads have the table first, so a scan waits
 while they run.
 
@@ -697,6 +700,8 @@ current stripe streams, so the ingress does not wait for it.
      - 224
    * - The last beat of a successful stripe, to its completion, with ``n`` output shards
      - 64n + 23, so 87, 151, 215 or 279
+   * - A descriptor whose solve fails, to the third beat of its stripe
+     - its solve time plus 4
 
 Rebuild source selection
 ========================
@@ -739,7 +744,7 @@ addresses.
      - STATUS
      - RO
      - control
-     - bit 0 set while the core domain is in reset
+     - bit 0 set while the core domain is in reset, from the first ``clk_ctrl`` edge after ``rst_core_n`` falls
    * - 0x008
      - PROFILE_VALID
      - RO
@@ -762,7 +767,8 @@ Access rules
 ------------
 
 - The register block serves one access at a time. When a read and a write are
-  both waiting, it serves the write first.
+  both waiting, it serves the write first. A write counts as waiting once both
+  its address and its data have arrived.
 - A write is served once both its address and its data have arrived, in
   either order.
 - Address bits 1:0 are ignored.
@@ -814,8 +820,8 @@ Core reset alone
   STATUS bit 0 reads 1.
 - An access waiting on the handshake completes with OKAY if the core's
   acknowledge reaches the control domain in the same control cycle as the
-  core reset, and with SLVERR otherwise. A table write answered SLVERR in
-  this way may still have been written to the table.
+  core reset, and with SLVERR and read data 0 otherwise. A table write
+  answered SLVERR in this way may still have been written to the table.
 - ID and STATUS still answer OKAY. The staging register, which belongs to
   the register block, keeps its value.
 
@@ -919,6 +925,8 @@ Profiles and registers
      - The table serves the host access first, then the solver's read, then the scan's read. A read that loses is served in a later cycle. Each requester sees the outcomes above.
    * - An AXI4-Lite read and write of one address presented in the same cycle
      - The write is served first, so the read returns the new value. For the lower half of a TABLE word the read returns the stored half, which that write does not change.
+   * - A read taken in an earlier control cycle than the last channel of a write of the same address
+     - The read is served first and returns the old value if the block is free. Otherwise the order is free.
    * - An access to a core-side register while the core is in reset
      - SLVERR, with no effect. An access already waiting on the handshake when the reset begins ends as section Core reset alone gives.
 
@@ -932,11 +940,11 @@ Queues
    * - Requests
      - Outcome
    * - Descriptor push and pop at full
-     - ``desc_ready`` is low, so no push happens. The pop frees an entry and ``desc_ready`` rises in the next cycle.
+     - ``desc_ready`` is low, so no push happens. It rises three cycles after the solver takes a descriptor.
    * - Descriptor push and pop at empty
      - The pop does nothing. The pushed descriptor reaches the solver in a later cycle, never in the cycle of its push.
    * - A stripe that would start while four completions are owed
-     - It waits with ``s_axis_tready`` low until an owed completion transfers on ``cpl_``.
+     - The port takes at most two of its beats and then holds ``s_axis_tready`` low until an owed completion transfers on ``cpl_``.
    * - A fill beat for a bank that is still draining
      - The beat waits at the head of the lane FIFO until ``drain_last`` frees the bank. The FIFO fills, the credits run out and the ingress waits.
 

@@ -331,8 +331,8 @@ Descriptor queue and generator table
 ------------------------------------
 
 Both top macros are single-ported. In the descriptor queue a prefetch
-register holds the oldest descriptor, so pushes and the solver's reads share
-the port without a visible stall. The generator table serves host accesses
+register holds the oldest descriptor, and each reload of it can hold
+``desc_ready`` low for one cycle. The generator table serves host accesses
 first, then the solver's loads, then the commit scan, one access a cycle.
 The generator table is written 64 bits at a time, because the macro has no
 write mask. The register block stages the lower 32 bits of a word and writes
