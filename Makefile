@@ -23,7 +23,7 @@ OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 # Sign-off configurations and the checks that CI runs on the sources
 SLICE_SIGNOFF ?= signoff/lrc_slice.toml
 ENGINE_SIGNOFF ?= signoff/lrc_engine.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all ci kit-libs clean-slice
 

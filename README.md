@@ -399,15 +399,15 @@ repository; the flow unpacks the Liberty files it needs under `build/`.
     make ci
 
 `.ci/run` installs what is missing and runs it on a clean checkout. It runs
-`signoff run signoff/NAME.toml --only lock,design,bench,mutants` at both levels, the
-partition's flow through placement (failing on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected
-supply), `signoff run --early` on the placed partition and on the top's
-synthesized netlist (with the placed partition's views),
-`scripts/check_floorplan.py` on the placed and on the stitched partition
-(each also shown failing on a bad database: a turned macro, a cut chain),
-the four-state reset check (`make xcheck`, also shown failing on a register
-block with one reset removed) and the partition's metrics (SLVT share and
+`signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` at
+both levels, the partition's flow through placement (failing on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply), `signoff run --early` on the placed partition and on
+the top's synthesized netlist (with the placed partition's views),
+`scripts/check_floorplan.py` on the placed and on the stitched partition (each
+also shown failing on a bad database: a turned macro, a cut chain), the
+four-state reset check (`make xcheck`, also shown failing on a register block
+with one reset removed) and the partition's metrics (SLVT share and
 utilization).
 
 ## Building
