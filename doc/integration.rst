@@ -362,7 +362,11 @@ steps of ``flow/engine/tree.tcl``.
    reads the detailed route's extraction and takes a delay buffer out of
    each region that routed late by a step (one BUFx12, 23.5 ps at SS) or
    more. A buffer beside each partition clock pin, sized with its new nets
-   on placement estimates, brings the trunk just under its budget. The
+   on placement estimates, brings the trunk just under its budget
+   (``flow/engine/trunk.tcl``). When every size would carry the pins past
+   the stage's target, the buffers come out again and each pin goes back
+   on its trunk net as routed, which the report states with the pins'
+   arrival. The
    core clock is then balanced at SS and FF by the Vt of its buffers, which
    changes no outline or pin. Each move speeds the branch of the latest
    sink or slows the branch of the earliest, one buffer or one buffer with
@@ -374,8 +378,10 @@ steps of ``flow/engine/tree.tcl``.
    with the new nets on placement estimates, legalizes the new and changed
    cells between the locked ones, and routes every changed net and its
    neighbours' nets in detail, then the signal nets of the router's last
-   violations once more. It stops unless the router ends with no
-   violation. Taking the double rule off the 90 nets that the router left
+   violations once more. A route that ends with violations still writes
+   the stage's checkpoint, and the count stands in the report and on the
+   console as a miss, for sign-off's routing and drc checks to judge.
+   Taking the double rule off the 90 nets that the router left
    in ``Rect Only`` violations (run r10) slowed the trunk by 33 ps and left
    five of them open, so that repair was withdrawn.
 

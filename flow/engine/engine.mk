@@ -186,7 +186,7 @@ $(ENGINE_BUILD)/drt/inputs.sha: $(ENGINE_BUILD)/grt/inputs.sha $(ENGINE_SESSION)
 	@$(HASH) $@ $< flow/engine/drt.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
 
 $(ENGINE_BUILD)/repair/inputs.sha: $(ENGINE_BUILD)/drt/inputs.sha $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) FORCE
-	@$(HASH) $@ $< flow/engine/repair.tcl flow/engine/reroute.tcl flow/engine/trim_common.tcl $(ENGINE_SESSION) \
+	@$(HASH) $@ $< flow/engine/repair.tcl flow/engine/trunk.tcl flow/engine/reroute.tcl flow/engine/trim_common.tcl $(ENGINE_SESSION) \
 		$(ENGINE_SLICE_REPORT) $(ENGINE_TOOL_TEXT)
 
 $(ENGINE_BUILD)/final/inputs.sha: $(ENGINE_BUILD)/repair/inputs.sha $(ENGINE_SESSION) FORCE
@@ -256,6 +256,15 @@ tree-estimate-engine:
 	  ESTIMATE_PARTITION=build/flat_sta/lrc_slice openroad -exit -no_init -threads 4 \
 	  -log $(ENGINE_BUILD)/$(ESTIMATE_STAGE)/estimate.log flow/engine/tree_estimate.tcl
 	cat $(ENGINE_BUILD)/$(ESTIMATE_STAGE)/estimate.txt
+
+# Probe of the repair stage's trunk balance when no buffer size fits (a run, not a check)
+.PHONY: trunk-probe-engine
+PROBE_STAGE ?= grt
+trunk-probe-engine:
+	mkdir -p $(ENGINE_BUILD)/trunk_probe
+	ENGINE_THREADS=4 PROBE_ODB=$(ENGINE_BUILD)/$(PROBE_STAGE)/lrc_engine.odb openroad -exit -no_init -threads 4 \
+	  -log $(ENGINE_BUILD)/trunk_probe/probe.log flow/engine/trunk_probe.tcl
+	cat $(ENGINE_BUILD)/trunk_probe/report.txt
 
 # Static drop estimate from the bumps, with the specification's block power
 engine-ir: $(ENGINE_BUILD)/place/ir_VDD.csv

@@ -3,6 +3,7 @@
 source flow/engine/session.tcl
 source flow/engine/reroute.tcl
 source flow/engine/trim_common.tcl
+source flow/engine/trunk.tcl
 set build $::env(ENGINE_BUILD)/repair
 file mkdir $build
 set start $::env(ENGINE_BUILD)/drt/lrc_engine
@@ -35,20 +36,6 @@ proc net_pins {} {
         dict set pins [$net getName] [lsort $places]
     }
     return $pins
-}
-
-# Give min, max and mean clock arrival over pins in one corner, in ps
-proc routed_spread {pins corner} {
-    sta::worst_slack_cmd max
-    set values {}
-    foreach pin $pins {
-        set arrival [clock_arrival $pin $corner]
-        if {$arrival eq ""} {
-            error "repair: no propagated arrival at [get_full_name $pin] in $corner"
-        }
-        lappend values [sta::time_sta_ui $arrival]
-    }
-    return [spread $values]
 }
 
 # Give the flop clock pins under a clock buffer, through buffers and clock gates
@@ -197,17 +184,7 @@ if {[dict size $region_sinks] == 0} {
 # figure came 7.6 ps earlier than that in r12 (the pin's slew at the top), and 10 ps is
 # allowed for it.
 set trunk_budget 200.0
-set partition_iterms {}
-set partition_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "lrc_slice"} {
-        lappend partition_iterms [$inst findITerm clk_core]
-        lappend partition_pins [get_pins [$inst getName]/clk_core]
-    }
-}
-if {[llength $partition_iterms] != 4} {
-    error "repair: [llength $partition_iterms] partition clock pins found, 4 expected"
-}
+lassign [partition_clock_pins] partition_iterms partition_pins
 set handle [open $::env(ENGINE_SLICE_REPORT)]
 set partition_text [read $handle]
 close $handle
@@ -219,50 +196,10 @@ lassign [routed_spread [flop_clock_pins clk_core] SS] flop_min flop_max
 set target [expr {min($trunk_budget - 3.0, $flop_min - $partition_min + 10.0)}]
 puts $report [format "trunk at SS: partition pins %.1f to %.1f ps, top's flops %.1f to %.1f ps, partition's own earliest sink %.1f ps, target %.1f ps" \
     $pin_min $pin_max $flop_min $flop_max $partition_min $target]
-set trunk_buffers {}
 if {$target - $pin_max >= 5.0} {
-    foreach iterm $partition_iterms {
-        set net [$iterm getNet]
-        set name clkbuf_trunk_balance_[[$iterm getInst] getName]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-        set padded [odb::dbNet_create $block ${name}_net]
-        $padded setSigType CLOCK
-        $iterm disconnect
-        $iterm connect $padded
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $padded
-        $buffer setLocation {*}[[net_driver $net] getLocation]
-        $buffer setPlacementStatus PLACED
-        lappend trunk_buffers $buffer
-    }
-    puts "repair: [assign_upper_ndr clock_spacing] clock nets above the leaves at double spacing"
+    balance_partition_trunk $report $partition_iterms $partition_pins $target [list estimate_changed_nets $start.spef]
 } else {
     puts $report "trunk left as it is"
-}
-estimate_changed_nets $start.spef
-
-# Size the partition pins' buffers
-# The size whose late pin arrives nearest the target without passing it is kept, with
-# the new nets on placement estimates.
-if {[llength $trunk_buffers]} {
-    set best ""
-    foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-        foreach buffer $trunk_buffers {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
-        }
-        set arrival [lindex [routed_spread $partition_pins SS] 1]
-        puts $report [format "trunk with %s: %.1f ps" $master $arrival]
-        if {$arrival <= $target && ($best eq "" || $arrival > [lindex $best 1])} {
-            set best [list $master $arrival]
-        }
-    }
-    if {$best eq ""} {
-        error "repair: no trunk buffer keeps the partition pins under $target ps"
-    }
-    foreach buffer $trunk_buffers {
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    }
-    puts $report [format "trunk balanced with %s beside each partition pin: %.1f ps at SS" {*}$best]
 }
 
 # Balance the core clock by the Vt of its buffers
@@ -435,21 +372,26 @@ for {set pass 1} {$pass <= 2 && $violations > 0} {incr pass} {
 flush $report
 
 # Write the checkpoint before extraction, which drops the router's patches
-# A route that leaves violations writes its database under another name, so that the
-# final stage never starts from it.
-set checkpoint [expr {$violations == 0 ? "$build/lrc_engine.odb" : "$build/violations.odb"}]
+# A route that leaves violations still writes the checkpoint, so that the final stage and
+# sign-off run on it: the count stands in the report as a miss, and sign-off's routing
+# and layout checks judge the violations themselves.
+set checkpoint $build/lrc_engine.odb
 write_db $checkpoint
 
 # Report the extracted wires
 read_routed_wires $build/lrc_engine.spef
 read_checked_sdc $func_sdc
-puts $report "$violations routing violations after repair"
+if {$violations > 0} {
+    puts $report "miss: $violations routing violations after repair, see drc.rpt"
+} else {
+    puts $report "0 routing violations after repair"
+}
 write_stage_figures $report
 close $report
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/timing.rpt
 report_checks -path_delay max -corner SS -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $build/timing.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $build/timing.rpt
 if {$violations > 0} {
-    error "repair: $violations routing violations left, database written to $checkpoint"
+    puts "repair: miss: $violations routing violations left after the route, see $build/drc.rpt"
 }
 puts "repair: checkpoint written to $checkpoint"
