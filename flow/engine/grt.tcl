@@ -19,14 +19,18 @@ proc route_globally {arguments} {
 # The tree stage's coarse steps left the trunk at 189.3 ps at SS against 200 ps (r12), and each
 # ps there moves the partitions' sinks toward the top's own. On r12's tree a BUFx2 after the
 # trunk's root added 16.6 ps and BUFx6f beside the partition pins in place of BUFx12 took 9.1 ps
-# back, so the pair goes in when it keeps the trunk 3 ps under its budget.
+# back, so the pair goes in when it keeps the trunk 3 ps under its budget. If the pair
+# carries the trunk over its budget, it comes out again and the trunk stays as it was.
 set trunk_budget 200.0
 set partition_pins [get_pins u_slice*/clk_core]
 set trunk [lindex [arrival_spread $partition_pins SS] 2]
 if {$trunk + 16.6 - 9.1 <= $trunk_budget - 3.0} {
-    pad_net [[ord::get_db_block] findNet clknet_trunk_root] BUFx2_ASAP7_75t_L clkbuf_trunk_trim
+    set root_net [[ord::get_db_block] findNet clknet_trunk_root]
+    set padded [pad_net $root_net BUFx2_ASAP7_75t_L clkbuf_trunk_trim]
+    set swapped {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match clkbuf_trunk_u_slice* [$inst getName]]} {
+            lappend swapped [list $inst [[$inst getMaster] getName]]
             $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
         }
     }
@@ -36,7 +40,17 @@ if {$trunk + 16.6 - 9.1 <= $trunk_budget - 3.0} {
     set trimmed [lindex [arrival_spread $partition_pins SS] 2]
     puts [format "grt: partition trunk trimmed from %.1f to %.1f ps at SS" $trunk $trimmed]
     if {$trimmed > $trunk_budget} {
-        error "grt: the trimmed trunk takes $trimmed ps, over its budget of $trunk_budget ps"
+        odb::dbInst_destroy [[ord::get_db_block] findInst clkbuf_trunk_trim]
+        foreach iterm [$padded getITerms] {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+        odb::dbNet_destroy $padded
+        foreach pair $swapped {
+            [lindex $pair 0] swapMaster [[ord::get_db] findMaster [lindex $pair 1]]
+        }
+        puts [format "grt: over the trunk budget of %.1f ps, so the trim is taken out: trunk back at %.1f ps at SS" \
+            $trunk_budget [lindex [arrival_spread $partition_pins SS] 2]]
     }
 } else {
     puts [format "grt: partition trunk at %.1f ps at SS, left as it is" $trunk]

@@ -182,9 +182,11 @@ if {$input_guard} {
 
 # ---------------------------------------------------------------- hold
 # A hold repair would need new wires, and a route in this session would first end the
-# incremental global route, which rips every swapped net's wires; so a hold miss stops the stage.
+# incremental global route, which rips every swapped net's wires; so a hold miss is left
+# as it stands, written to the report as a miss, and sign-off's slack check judges it.
 if {[worst_of $balanced_counts hold] < 0.0} {
-    error "trim: hold fails after the balance and the setup swaps: $balanced_counts"
+    puts $report "miss: hold fails after the balance and the setup swaps: $balanced_counts"
+    puts "trim: miss: hold fails after the balance and the setup swaps: $balanced_counts"
 }
 write_db $finish.odb
 file copy -force $start.spef $finish.spef
