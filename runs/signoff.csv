@@ -39,18 +39,18 @@ lrc_engine_eco,timed_endpoints,67157
 lrc_engine_eco,wire_length_um,558578
 lrc_slice,bench_drain_bytes_per_cycle,16
 lrc_slice,bench_fill_bytes_per_cycle,16
-lrc_slice,cell_area_um2,3016.49
+lrc_slice,cell_area_um2,3015.36
 lrc_slice,core_area_um2,12853.2
 lrc_slice,die_area_um2,13035.3
 lrc_slice,excepted_endpoints,0
 lrc_slice,exceptions,1
-lrc_slice,hold_slack_ns,0.011832
+lrc_slice,hold_slack_ns,0.010421
 lrc_slice,period_ns,1
-lrc_slice,power_mw,149.596
-lrc_slice,setup_slack_ns,0.074172
+lrc_slice,power_mw,149.607
+lrc_slice,setup_slack_ns,0.080185
 lrc_slice,synth_cells,16256
 lrc_slice,timed_endpoints,15271
-lrc_slice,wire_length_um,224905
+lrc_slice,wire_length_um,224959
 lrc_slice_eco,bench_cycles,10353
 lrc_slice_eco,bench_encode_bytes_per_cycle,64
 lrc_slice_eco,bench_lane_fifo_bytes_per_cycle,64

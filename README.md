@@ -22,7 +22,7 @@ with its build folder.
 
 ## Status
 
-The design is not signed off as a whole: the frozen partition and top pass sign-off, and so does an ECO of the top (e3), but from r16, not from the current frozen top. The ECO of the current frozen top (e4, from r18) passes the project's flat timing, and its sign-off was cut off with its build folder before a verdict. The project's own clock report fails on every top (core skew over 100 ps at SS). The committed flow is newer than the one that built these databases: the partition's global route routes once (r21), the top's tree stage feeds its regions from a buffered trunk (r23) and the top's chain has one repair stage after detailed route (r22); none of them has built a signed-off database yet. Each figure below names the run that made
+The design is not signed off as a whole: the frozen partition and top pass sign-off, and so does an ECO of the top (e3), but from r16, not from the current frozen top. The ECO of the current frozen top (e4, from r18) passes the project's flat timing, and its sign-off was cut off with its build folder before a verdict. The project's own clock report fails on every top (core skew over 100 ps at SS). The committed flow is newer than the one that built the top's databases: the top's tree stage feeds its regions from a buffered trunk (r23) and the top's chain has one repair stage after detailed route (r22); neither has built a top database past global route yet. The partition's flow, whose global route routes once (r21), rebuilt the partition from an empty build folder in r24 (`make signoff`, runs/r24_signoff_from_empty.rst): SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv. That file's lrc_engine rows are r18's figures and its lrc_engine_eco rows e3's, from databases that the earlier chain built; `make signoff` has not reproduced them. Each figure below names the run that made
 it. The frozen top's run r18 used the flow of commit 2187cd3 from r16's
 repair round (flow of commit 7fe613b), the top's ECO e2 the flow of
 commit de73cf7 and e3 e2's route with the trim of commit 2187cd3, and the
@@ -31,7 +31,7 @@ partition's runs the flow and RTL of commit 467e7b2 and later
 
 | Database | Run | `signoff run` | Open |
 |---|---|---|---|
-| lrc_slice, frozen | r11 (r19 rebuilt) | SIGNOFF PASS, 28 checks with its own bench (r20) | at a release, no verdict yet with the renewed record |
+| lrc_slice, frozen | r11 (r19 rebuilt; r24 by the committed flow) | SIGNOFF PASS, 28 checks with its own bench (r20 on r19's database; r24 on its own, recorded: setup +80.2 ps, hold +10.4 ps) | at a release, no verdict yet with the renewed record |
 | lrc_slice, kit-update ECO | e1 (signed off again on its rebuilt GDS in e2) | SIGNOFF PASS, 29 checks by the top's bench | at a release, record alone, as the frozen partition before its --record run (r20) |
 | lrc_engine, frozen | r18 | SIGNOFF PASS, 29 checks | own clock report: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (limit 100; r16: 112.4 ps at FF alone) |
 | lrc_engine, kit-update ECO | e3 (e2's route, trim of commit 2187cd3) | SIGNOFF PASS, 30 checks (e2: SIGNOFF FAIL on clocks) | e3 starts from r16, not r18; own flat timing: hold -3.4 ps at FF on 5 input-port paths; own clock report: skew 106.1, 103.2 and 118.2 ps, trunk 200.2 ps at SS |
@@ -57,7 +57,11 @@ The flow now makes the fixes of the repair round, mend, trim and polish
 in one repair stage after the detailed route (`flow/engine/repair.tcl`),
 which routes its changes in its own session; it has not yet built a
 database (runs/r22_engine_repair_stage.rst), so r18's database was built
-by the earlier chain.
+by the earlier chain. When no buffer size keeps the partition pins under
+the stage's target, it takes the trunk buffers out again and leaves the
+trunk as routed (r24's trunk probe on a global-route checkpoint), and a
+route that ends with violations writes its checkpoint with the count as
+a miss, for sign-off to judge.
 
 The top's ECO (run e2, runs/e2_engine_eco.rst) starts from r16's final database.
 Its repair times the nets it changes on placement estimates, and so
@@ -315,15 +319,22 @@ Open items:
   on VSS against 2.2% (r12 sign-off). The drop analysis draws a
   partition's whole current into its pins along its centre row, and the
   grid is laid for that.
-- `make signoff` has not been run as one command from an empty build
-  folder. It now runs as a parallel build in two lanes (Full sign-off
+- `make signoff` has not run to its end from an empty build folder. In
+  r24 (runs/r24_signoff_from_empty.rst) it rebuilt the partition in
+  2 h 28 min on 8 threads and passed its sign-off and four of its own
+  checks (its scan flush waits for the top's sign-off), and the
+  session ended in the top's global route; the top's chain then went on
+  from there with `make engine-final`. On commit d2d03da the same command
+  stopped in the top's repair stage, where no trunk buffer kept the
+  partition pins under 197.0 ps; the stage now leaves the trunk as routed
+  in that case (Status). It runs as a parallel build in two lanes (Full sign-off
   run), but its critical path is about 15 hours on this machine, bounded
   by four whole-die detailed routes, so it does not fit one 6-hour session.
   The top's chain after detailed route is now one repair stage that
   routes its changes in its own session (`flow/engine/repair.tcl`, run
-  r22), which has not yet built a database, and the partition's global
-  route routes once (r21), which changes its database, so neither level's
-  signed-off database (r11, r18) is what the committed flow builds. In r22's probe
+  r22), which has not yet built a database, so the top's signed-off
+  database (r18) is not what the committed flow builds; the partition's
+  signed-off database of the committed flow is r24's. In r22's probe
   the top's detailed route of r18's tree took 61 minutes on 10 threads for
   its first iteration alone.
 - The top's views for integration (doc/integration.rst): the frozen set
