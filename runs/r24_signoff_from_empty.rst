@@ -86,8 +86,31 @@ its repair on global-route estimates setup WNS -12.7 ps at SS (TNS
 pins at 204.8 to 207.7 ps at SS, 56,213 cells, utilization 87.4%
 (``build/lrc_engine/grt/report.txt``).
 
-Not run when this record was written: the top's detailed route, repair,
-final and GDS, its sign-off and own checks, and both ECOs.
+The detailed route (20:25 to 23:00, 12 threads) ended with 0 routing
+violations (25,411, 4,718 and 3,937 after iterations 0 to 2). On its
+extraction at SS, before repair: setup WNS -71.1 ps (TNS -742.2 ps), hold
++3.3 ps; partition pins 180.0 to 183.6 ps, the top's flops 412.2 to
+473.8 ps.
+
+The repair stage then met the case that stopped ``make signoff`` at
+commit d2d03da, and went on (``build/lrc_engine/repair/report.txt``)::
+
+    trunk at SS: partition pins 180.0 to 183.6 ps, top's flops 412.2 to 473.8 ps, partition's own earliest sink 197.4 ps, target 197.0 ps
+    trunk with BUFx2_ASAP7_75t_L: 209.0 ps
+    trunk with BUFx3_ASAP7_75t_L: 205.8 ps
+    trunk with BUFx4_ASAP7_75t_L: 212.6 ps
+    trunk with BUFx4f_ASAP7_75t_L: 204.2 ps
+    trunk with BUFx5_ASAP7_75t_L: 208.6 ps
+    trunk with BUFx6f_ASAP7_75t_L: 202.3 ps
+    no trunk buffer keeps the partition pins under the target of 197.0 ps; buffers taken out, pins back at 180.0 to 183.6 ps at SS
+
+After the Vt balance of the core clock the stage's figures on estimates
+were setup WNS -61.4 ps (TNS -262.9 ps) at SS and hold +5.7 ps at FF,
+before its repair. It was in its own detailed route when this record was
+written.
+
+Not run when this record was written: the end of the top's repair stage,
+its final stage and GDS, its sign-off and own checks, and both ECOs.
 
 Trunk probe
 ===========

@@ -324,7 +324,10 @@ Open items:
   2 h 28 min on 8 threads and passed its sign-off and four of its own
   checks (its scan flush waits for the top's sign-off), and the
   session ended in the top's global route; the top's chain then went on
-  from there with `make engine-final`. On commit d2d03da the same command
+  from there with `make engine-final`: its detailed route ended with 0
+  violations, and its repair stage left the trunk as routed where no
+  buffer size fitted (pins 180.0 to 183.6 ps at SS, target 197.0 ps; the
+  routed setup WNS before repair was -71.1 ps at SS). On commit d2d03da the same command
   stopped in the top's repair stage, where no trunk buffer kept the
   partition pins under 197.0 ps; the stage now leaves the trunk as routed
   in that case (Status). It runs as a parallel build in two lanes (Full sign-off
