@@ -22,7 +22,7 @@ ENGINE_SLICE_ODB := $(or $(ENGINE_SLICE_ODB),$(firstword $(wildcard $(ENGINE_SLI
 export ENGINE_SLICE_ODB
 
 .PHONY: engine-libs engine-synth engine-views engine-scan engine-floorplan engine-place engine-stitch engine-ir engine-early engine-clean
-.PHONY: engine-cts engine-grt engine-drt engine-repair engine-final
+.PHONY: engine-cts engine-grt engine-drt engine-repair engine-vtswap engine-final
 
 # Stage hashes
 # Each stage rebuilds when the hash of its inputs' content changes, as the partition's
@@ -163,8 +163,8 @@ $(ENGINE_STITCHED): $(ENGINE_BUILD)/stitch/inputs.sha | $(ENGINE_PLACED)
 	cat $(ENGINE_BUILD)/stitch/report.txt
 
 # Clock tree, global and detailed route, repair on the routed wires and the final database
-# The final database is filled from the repair stage's checkpoint, so engine-final runs
-# drt, repair and final in turn. The tree and repair stages read the partition's report for its insertion.
+# The final database is filled from the Vt swap stage's checkpoint, so engine-final runs
+# drt, repair, vtswap and final in turn. The tree and repair stages read the partition's report for its insertion.
 ENGINE_SESSION := flow/engine/session.tcl flow/engine/tree.tcl flow/engine/engine_kit.tcl flow/common/figures.tcl \
 	flow/common/checks.tcl constraints/lrc_engine.func.sdc constraints/lrc_engine.shift.sdc $(ENGINE_SLICE_LIBS)
 ENGINE_SLICE_REPORT = $(if $(ENGINE_SLICE_ODB),$(dir $(ENGINE_SLICE_ODB))report.txt)
@@ -174,6 +174,7 @@ engine-cts: $(ENGINE_BUILD)/cts/lrc_engine.odb
 engine-grt: $(ENGINE_BUILD)/grt/lrc_engine.odb
 engine-drt: $(ENGINE_BUILD)/drt/lrc_engine.odb
 engine-repair: $(ENGINE_BUILD)/repair/lrc_engine.odb
+engine-vtswap: $(ENGINE_BUILD)/vtswap/lrc_engine.odb
 engine-final: $(ENGINE_FINAL) $(ENGINE_BUILD)/final/lrc_engine.gds $(ENGINE_BUILD)/final/lrc_engine.png
 
 $(ENGINE_BUILD)/cts/inputs.sha: $(ENGINE_BUILD)/stitch/inputs.sha $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) FORCE
@@ -189,7 +190,10 @@ $(ENGINE_BUILD)/repair/inputs.sha: $(ENGINE_BUILD)/drt/inputs.sha $(ENGINE_SESSI
 	@$(HASH) $@ $< flow/engine/repair.tcl flow/engine/trunk.tcl flow/engine/reroute.tcl flow/engine/trim_common.tcl $(ENGINE_SESSION) \
 		$(ENGINE_SLICE_REPORT) $(ENGINE_TOOL_TEXT)
 
-$(ENGINE_BUILD)/final/inputs.sha: $(ENGINE_BUILD)/repair/inputs.sha $(ENGINE_SESSION) FORCE
+$(ENGINE_BUILD)/vtswap/inputs.sha: $(ENGINE_BUILD)/repair/inputs.sha $(ENGINE_SESSION) FORCE
+	@$(HASH) $@ $< flow/engine/vtswap.tcl flow/engine/trim_common.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
+
+$(ENGINE_BUILD)/final/inputs.sha: $(ENGINE_BUILD)/vtswap/inputs.sha $(ENGINE_SESSION) FORCE
 	@$(HASH) $@ $< flow/engine/final.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
 
 $(ENGINE_BUILD)/cts/lrc_engine.odb: $(ENGINE_BUILD)/cts/inputs.sha | $(ENGINE_STITCHED)
@@ -219,7 +223,15 @@ $(ENGINE_BUILD)/repair/lrc_engine.odb: $(ENGINE_BUILD)/repair/inputs.sha | $(ENG
 	  openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/repair.log flow/engine/repair.tcl
 	cat $(@D)/report.txt
 
-$(ENGINE_FINAL): $(ENGINE_BUILD)/final/inputs.sha | $(ENGINE_BUILD)/repair/lrc_engine.odb
+# The last setup and slew misses of the routed database mended by Vt swaps, which change
+# no wire (r25: the repair stage's route ended at setup -3.3 ps at SS with 7 pins up to
+# 3.8 ps over the slew limit, and sign-off failed slack and electrical on them)
+$(ENGINE_BUILD)/vtswap/lrc_engine.odb: $(ENGINE_BUILD)/vtswap/inputs.sha | $(ENGINE_BUILD)/repair/lrc_engine.odb
+	mkdir -p $(@D)
+	openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/vtswap.log flow/engine/vtswap.tcl
+	cat $(@D)/report.txt
+
+$(ENGINE_FINAL): $(ENGINE_BUILD)/final/inputs.sha | $(ENGINE_BUILD)/vtswap/lrc_engine.odb
 	mkdir -p $(@D)
 	openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/final.log flow/engine/final.tcl
 	cat $(@D)/report.txt

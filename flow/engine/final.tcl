@@ -3,7 +3,7 @@
 source flow/engine/session.tcl
 set build $::env(ENGINE_BUILD)/final
 file mkdir $build
-open_stage $::env(ENGINE_BUILD)/repair/lrc_engine.odb
+open_stage $::env(ENGINE_BUILD)/vtswap/lrc_engine.odb
 set block [ord::get_db_block]
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
