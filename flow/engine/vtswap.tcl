@@ -6,7 +6,7 @@
 # and extracted, its last paths and pins can land a few ps past their limits (r25: setup
 # -3.3 ps at SS on input-port and egress paths, 7 pins 0.8 to 3.8 ps over the 320 ps slew
 # limit). A swap is kept only if the functional hold at SS and FF stays at or above its
-# start or 0 ps, whichever is lower; the shift mode is read at the end. What the swaps
+# start or 2 ps, whichever is lower; the shift mode is read at the end. What the swaps
 # leave failing is written as "miss:" and the stage goes on, for sign-off to judge.
 
 source flow/engine/session.tcl
@@ -42,6 +42,8 @@ flush $report
 global_route -start_incremental
 
 # The functional hold at SS and FF, and the floor that a swap must keep
+# The floor keeps the same 2 ps aim as setup (below), for the difference between this
+# stage's extraction and sign-off's.
 proc func_hold {} {
     set worst 1e9
     foreach corner $::corners {
@@ -49,7 +51,7 @@ proc func_hold {} {
     }
     return $worst
 }
-set hold_floor [expr {min(0.0, [func_hold])}]
+set hold_floor [expr {min(2.0, [func_hold])}]
 puts $report [format "hold floor %.1f ps (functional mode, SS and FF)" $hold_floor]
 
 # Give a cell's next faster Vt, or "" for a clock driver, a register, a cell without a Vt
@@ -145,8 +147,9 @@ for {set round 0} {$round < 60} {incr round} {
         set vt [vt_of $inst]
         set to [faster_vt $inst]
         swap_vt $inst $to
+        # Hold is read only for a swap that would be kept, which halves the timing updates
         set trial [endpoint_slack $pin]
-        set hold [func_hold]
+        set hold [expr {$trial > $best_slack + 0.05 ? [func_hold] : -1e9}]
         swap_vt $inst $vt
         if {$trial > $best_slack + 0.05 && $hold >= $hold_floor} {
             set best [list $inst $vt $to]
@@ -225,9 +228,9 @@ file copy -force $start.spef $build/lrc_engine.spef
 # Figures after the swaps, with the misses that stand
 set counts [slacks]
 puts $report "after the swaps: $counts"
-foreach kind {setup hold} floor [list 0.0 $hold_floor] {
+foreach kind {setup hold} {
     set worst [worst_of $counts $kind]
-    if {$worst < $floor} {
+    if {$worst < 0.0} {
         puts $report [format "miss: %s %.1f ps after the swaps" $kind $worst]
         puts [format "vtswap: miss: %s %.1f ps after the swaps" $kind $worst]
     }
