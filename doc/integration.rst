@@ -95,9 +95,10 @@ Routed stages of the top
 The top's routed stages each read the previous stage's checkpoint and write
 their own folder. The stage ``engine-repair`` repairs the clock and timing on
 the extracted wires of the frozen flow and routes its changes in the same
-session. It is not the ECO for the kit update. The final stage reads the
-repair stage's checkpoint, so ``engine-final`` runs the detailed route, the
-repair and the fill in turn.
+session. It is not the ECO for the kit update. The Vt swap stage reads the
+repair stage's checkpoint and the final stage reads the Vt swap stage's, so
+``engine-final`` runs the detailed route, the repair, the Vt swaps and the
+fill in turn.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +124,10 @@ repair and the fill in turn.
      - ``engine-repair``
      - ``build/lrc_engine/repair/``
      - ``lrc_engine.odb``, ``lrc_engine.spef``, ``report.txt``, ``timing.rpt``, ``drc.rpt``, ``swaps.txt``
+   * - Vt swaps on the extracted wires
+     - ``engine-vtswap``
+     - ``build/lrc_engine/vtswap/``
+     - ``lrc_engine.odb``, ``lrc_engine.spef`` (the repair stage's), ``report.txt``, ``timing.rpt``, ``swaps.txt``
    * - fill, extraction and stream
      - ``engine-final``
      - ``build/lrc_engine/final/``
@@ -378,6 +383,17 @@ steps of ``flow/engine/tree.tcl``.
    Taking the double rule off the 90 nets that the router left
    in ``Rect Only`` violations (run r10) slowed the trunk by 33 ps and left
    five of them open, so that repair was withdrawn.
+#. The Vt swap stage (``flow/engine/vtswap.tcl``) reads the repair stage's
+   database and extraction, which a swap leaves valid, since a cell of
+   another Vt has the same outline and pins. Each endpoint under 2 ps of
+   setup at SS or FF gets the one cell on its worst path whose next faster
+   Vt gains it most, and each driver of a pin over its slew limit its next
+   faster Vt if that lowers the count of such pins. A swap is kept only if
+   the functional hold at SS and FF stays at 2 ps or its value before the
+   stage, whichever is lower, and a slew swap only if it leaves setup no
+   worse where it fails. Registers and clock drivers keep their cells.
+   What is left failing is written as a miss, and sign-off judges the
+   database.
 
 Inside the partition, ``flow/slice/cts.tcl`` builds one register tree of LVT
 buffers in the same clusters and hangs each macro clock pin on its own
