@@ -127,7 +127,7 @@ proc path_cells {end} {
 set stuck {}
 for {set round 0} {$round < 60} {incr round} {
     set target ""
-    foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_aim -sort_by_slack] {
+    foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_aim -sort_by_slack] {
         set name [get_full_name [[$end path] pin]]
         if {[sta::time_sta_ui [$end slack]] < $setup_aim && [lsearch -exact $stuck $name] < 0} {
             set target $end
@@ -175,19 +175,27 @@ set slew_swaps 0
 set tried [dict create]
 foreach item [slew_violators] {
     lassign $item pin_name slack
-    # The report escapes a name's brackets as the pin search wants them
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        puts $report "slew: $pin_name not found by name, left"
-        continue
+    # A name without a hierarchy separator is a port of the top
+    if {[string first / $pin_name] < 0} {
+        set bterm [$block findBTerm $pin_name]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            error "vtswap: the slew report's pin $pin_name is not found"
+        }
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_name [$pin port]]]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
     }
-    set inst_name [get_full_name [$pin instance]]
-    set iterm [[$block findInst [string map {\\ {}} $inst_name]] findITerm [get_name [$pin port]]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    if {$net eq "NULL"} {
         error "vtswap: no net on $pin_name"
     }
-    set driver [net_driver [$iterm getNet]]
-    if {$driver eq "" || [dict exists $tried [$driver getName]]} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        puts $report "slew: $pin_name, its net is driven by a port"
+        continue
+    }
+    if {[dict exists $tried [$driver getName]]} {
         continue
     }
     dict set tried [$driver getName] 1
