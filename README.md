@@ -32,18 +32,22 @@ records):
 |---|---|---|---|---|---|
 | lrc_slice, frozen | r24 | the committed flow (`make signoff` from an empty build folder, commit d2d03da; the partition's flow is unchanged since) | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv: setup +80.2 ps, hold +10.4 ps, 149.607 mW | xcheck, metrics, clock report, flat timing pass; 8 ICGx1 withdrawn by the kit update; scan flush not run on r24 (passed on r11) | release: no `--release` run on r24 |
 | lrc_slice, kit-update ECO | e1 (rebuilt from r19 in r19) | the ECO flow of its run's commit (doc/eco.rst) | SIGNOFF PASS, 29 checks | every twin passes (r19) | not rebuilt from r24 by the committed flow |
-| lrc_engine, frozen | r18 | the post-route stages of commit 2187cd3 (kept in flow/archive/r18) from r16's repair round (flow of commit 7fe613b) | SIGNOFF PASS, 29 checks | flat timing, scan flush, metrics pass; withdrawn none; clock report FAILS: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (100) | the committed flow has not built a top database past detailed route |
+| lrc_engine, frozen, committed flow | r25 | the flow of commit d19859b (`make signoff` from an empty build folder) | SIGNOFF FAIL, 27 passed: slack (setup -4.1 ps at SS on `s_axis_tdata[13]` to `u_ingress.u_port.entry_q[1][13]_reg`, 9 endpoints) and electrical (7 pins up to 3.8 ps over the 320 ps slew limit) fail; lvs, drc, equiv, levels and goals pass | not run | the database was lost with its build folder; the Vt swap stage (`make engine-vtswap`, commit 451320b and after) mends its two failures on the routed database and has not run on a top database |
+| lrc_engine, frozen, last signed off | r18 | the post-route stages of commit 2187cd3 (kept in flow/archive/r18) from r16's repair round (flow of commit 7fe613b) | SIGNOFF PASS, 29 checks | flat timing, scan flush, metrics pass; withdrawn none; clock report FAILS: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (100) | the committed flow has not built a top database past detailed route |
 | lrc_engine, kit-update ECO | e3 (e2's route with the trim of commit 2187cd3), from r16 | the ECO flow of commit de73cf7 (e2) | SIGNOFF PASS, 30 checks | flat timing FAILS hold at FF by 3.4 ps on five input-port paths; clock report FAILS: skew 106.1, 103.2 and 118.2 ps, trunk 200.2 ps at SS | starts from r16, not from r18 |
 | lrc_engine, kit-update ECO of r18 | e4 | the ECO flow of commit cf966cc | no verdict: cut off with its build folder after 15 checks had passed | flat timing passes (hold +3.0 ps at FF); clock report FAILS: skew 101.6, 108.7 and 121.7 ps | files lost before commit (runs/e4_engine_eco.rst) |
 
-The committed flow differs from the one that built the top's databases:
-the top's tree stage feeds its regions from a buffered core trunk, and one
-repair stage after the detailed route (`flow/engine/repair.tcl`) replaces
-r18's post-route stages (eco, mend, mend_route, trim and polish). On the
-committed flow the top has reached its detailed route (run r24: 0 routing
-violations; setup WNS -71.1 ps and TNS -742.2 ps at SS on the routed
-extraction before repair, hold +3.3 ps); its repair stage, final stage,
-sign-off and own checks, and both ECOs, have not run to an end.
+The committed flow differs from the one that built r18 and the ECOs:
+the top's tree stage feeds its regions from a buffered core trunk, and a
+repair stage after the detailed route (`flow/engine/repair.tcl`) and a Vt
+swap stage (`flow/engine/vtswap.tcl`) replace r18's post-route stages
+(eco, mend, mend_route, trim and polish). Run r25 took the top through
+its repair stage to a final database (setup WNS -3.3 ps at SS and 7 slew
+pins on the stage's extraction) and sign-off failed slack and electrical
+alone; the Vt swap stage was written against those two failures. Run r26
+rebuilds from an empty build folder with it (runs/r26_signoff_from_empty.rst
+holds how far it got). The top's own checks, both ECOs and their sign-offs
+have not run on the committed flow.
 
 The specification's targets against those layouts:
 
@@ -170,16 +174,11 @@ and the top's ECO e2 were built by earlier flows, as Status says):
 `signoff/pending` holds each miss with its figure and cause. In short:
 
 - No sign-off of the top or its ECO from the committed flow
-  (engine-committed-signoff, engine-eco-committed-signoff). On the
-  committed flow the top's setup WNS on the routed extraction before
-  repair is -71.1 ps at SS (r24; -12.7 ps on global-route estimates after
-  that stage's repair). The routed trunk brought the partitions' clock
-  pins to 180.0 to 183.6 ps at SS, about 24 ps earlier than the global
-  route's estimate, and no trunk buffer size fits under the stage's
-  target of 197.0 ps (the smallest step is about 19 ps), so the repair
-  stage leaves the trunk as routed and the Vt balance of the core clock
-  follows: setup -61.4 ps at SS on estimates after it, before the stage's
-  timing repair, whose result no run has yet given.
+  (engine-committed-signoff, engine-eco-committed-signoff). Run r25's top,
+  built by the flow of commit d19859b, failed sign-off on setup (-4.1 ps
+  at SS, nine endpoints) and slew (seven pins up to 3.8 ps over 320 ps)
+  and passed the other 27 checks. The Vt swap stage added since has not
+  run on a top database.
 - The flat core clock skew of the top (engine-flat-skew, r18: 101.2, 102.6
   and 115.2 ps at SS, TT and FF against 100 ps) and of its ECO
   (engine-eco-flat-skew). The late end is the channel-west region, whose
