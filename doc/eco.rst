@@ -309,10 +309,17 @@ and sign-off's equiv of the result against the frozen netlist passes.
      - ``flow/engine/trim.tcl``
      - The frozen flow's trim stage on the routed ECO database: balances
        the core clock by the Vt of its buffers and repairs setup by Vt
-       swaps, with no wire changed, and stops on a hold miss. It aims
-       the port registers at 48 ps from their mean, and keeps a move only
-       if hold stays at or above its start or 0 ps and the input ports'
-       flat hold stays above 2 ps by its estimate.
+       swaps, with no wire changed, and writes a hold miss to its report
+       and goes on. It aims the port registers at 48 ps from their mean,
+       and keeps a move only if hold stays at or above its start or 0 ps
+       and the input ports' flat hold stays above 2 ps by its estimate.
+   * - vtswap
+     - ``flow/engine/vtswap.tcl``
+     - The frozen flow's Vt swap stage on the trim's database: endpoints
+       under 2 ps of setup and pins over their slew limit get faster Vt
+       cells, with no wire changed, while functional hold stays at 2 ps
+       or its start and the input ports' flat hold as in the trim. What
+       is left failing is written as a miss.
    * - final
      - ``engine_final.tcl``
      - Fills, writes the database, DEF and netlist, extracts with the

@@ -390,8 +390,11 @@ steps of ``flow/engine/tree.tcl``.
    Vt gains it most, and each driver of a pin over its slew limit its next
    faster Vt if that lowers the count of such pins. A swap is kept only if
    the functional hold at SS and FF stays at 2 ps or its value before the
-   stage, whichever is lower, and a slew swap only if it leaves setup no
-   worse where it fails. Registers and clock drivers keep their cells.
+   stage, whichever is lower, and the input ports' hold stays 2 ps above
+   the difference between the port registers' mean clock arrival and the
+   mean over the partitions' flops too, which flat timing takes as the
+   reference of the port budgets, or at its start; a slew swap is kept
+   only if it also leaves setup no worse where it fails. Registers and clock drivers keep their cells.
    What is left failing is written as a miss, and sign-off judges the
    database.
 

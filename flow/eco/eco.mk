@@ -133,7 +133,7 @@ signoff-eco-slice: eco-slice
 # lrc_engine ECO from its frozen routed database
 # The top places the partition's ECO views and reads the updated Liberty at SS, TT and
 # FF. Each session runs on four threads beside the closure runs.
-.PHONY: eco-engine-views eco-engine-swap eco-engine-repair eco-engine-route eco-engine-trim eco-engine eco-engine-remap-case
+.PHONY: eco-engine-views eco-engine-swap eco-engine-repair eco-engine-route eco-engine-trim eco-engine-vtswap eco-engine eco-engine-remap-case
 .PHONY: signoff-eco-engine eco-engine-image
 
 ECO_ENGINE ?= build/lrc_engine_eco
@@ -166,6 +166,7 @@ eco-engine-swap: $(ECO_ENGINE)/swap/lrc_engine.odb
 eco-engine-repair: $(ECO_ENGINE)/repair/lrc_engine.odb
 eco-engine-route: $(ECO_ENGINE)/route/lrc_engine.odb
 eco-engine-trim: $(ECO_ENGINE)/trim/lrc_engine.odb
+eco-engine-vtswap: $(ECO_ENGINE)/vtswap/lrc_engine.odb
 eco-engine: $(ECO_ENGINE)/final/lrc_engine.odb $(ECO_ENGINE)/final/lrc_engine.gds
 
 # Stage hashes, as the partition's ECO stages'
@@ -195,7 +196,11 @@ $(ECO_ENGINE)/trim/inputs.sha: $(ECO_ENGINE)/route/inputs.sha $(ECO_ENGINE_KEYS)
 	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) $(ECO_SLICE_REPORT) flow/engine/trim.tcl flow/engine/trim_common.tcl \
 		$(ECO_ENGINE_SESSION) --text "port limit $(ECO_TRIM_PORT_LIMIT), input hold" $(ECO_ENGINE_TOOL_TEXT)
 
-$(ECO_ENGINE)/final/inputs.sha: $(ECO_ENGINE)/trim/inputs.sha $(ECO_ENGINE_KEYS) FORCE
+$(ECO_ENGINE)/vtswap/inputs.sha: $(ECO_ENGINE)/trim/inputs.sha $(ECO_ENGINE_KEYS) $(ECO_SLICE_REPORT) FORCE
+	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) $(ECO_SLICE_REPORT) flow/engine/vtswap.tcl flow/engine/trim_common.tcl \
+		$(ECO_ENGINE_SESSION) $(ECO_ENGINE_TOOL_TEXT)
+
+$(ECO_ENGINE)/final/inputs.sha: $(ECO_ENGINE)/vtswap/inputs.sha $(ECO_ENGINE_KEYS) FORCE
 	@$(HASH) $@ $< $(ECO_ENGINE_KEYS) flow/eco/engine_final.tcl $(ECO_ENGINE_SESSION) $(ECO_ENGINE_TOOL_TEXT)
 
 $(ECO_ENGINE)/gds/inputs.sha: $(ECO_ENGINE)/final/inputs.sha $(ECO_SLICE)/gds/inputs.sha FORCE
@@ -272,9 +277,18 @@ $(ECO_ENGINE)/trim/lrc_engine.odb: $(ECO_ENGINE)/trim/inputs.sha | $(ECO_ENGINE)
 		ENGINE_SLICE_REPORT=$(ECO_SLICE_REPORT) $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/engine/trim.tcl
 	@cat $(@D)/report.txt
 
+# The last setup and slew misses mended by Vt swaps, as in the frozen top's chain
+# The trim's setup swaps aim at 0 ps and it repairs no slew; the frozen top's sign-off
+# failed on both after its routed repair (r25), so the ECO runs the same stage on the
+# trim's database, with its input ports' hold guard.
+$(ECO_ENGINE)/vtswap/lrc_engine.odb: $(ECO_ENGINE)/vtswap/inputs.sha | $(ECO_ENGINE)/trim/lrc_engine.odb $(ECO_ENGINE_READY)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) VTSWAP_START=$(ECO_ENGINE)/trim/lrc_engine VTSWAP_DIR=$(@D) \
+		ENGINE_SLICE_REPORT=$(ECO_SLICE_REPORT) $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/engine/vtswap.tcl
+	@cat $(@D)/report.txt
+
 # Fill, write the final views and extract them with the updated rules
-$(ECO_ENGINE)/final/lrc_engine.odb: $(ECO_ENGINE)/final/inputs.sha | $(ECO_ENGINE)/trim/lrc_engine.odb $(ECO_ENGINE_READY)
-	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$(ECO_ENGINE)/trim/lrc_engine.odb $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_final.tcl
+$(ECO_ENGINE)/final/lrc_engine.odb: $(ECO_ENGINE)/final/inputs.sha | $(ECO_ENGINE)/vtswap/lrc_engine.odb $(ECO_ENGINE_READY)
+	$(RUN_STAGE) $(@D) env $(ECO_ENGINE_ENV) STAGE_INPUT=$(ECO_ENGINE)/vtswap/lrc_engine.odb $(OPENROAD) -threads $(ECO_ENGINE_THREADS) flow/eco/engine_final.tcl
 	@cat $(@D)/report.txt
 
 # Stream the ECO layout with the updated cell abstracts and the partition's ECO layout

@@ -190,8 +190,8 @@ $(ENGINE_BUILD)/repair/inputs.sha: $(ENGINE_BUILD)/drt/inputs.sha $(ENGINE_SESSI
 	@$(HASH) $@ $< flow/engine/repair.tcl flow/engine/trunk.tcl flow/engine/reroute.tcl flow/engine/trim_common.tcl $(ENGINE_SESSION) \
 		$(ENGINE_SLICE_REPORT) $(ENGINE_TOOL_TEXT)
 
-$(ENGINE_BUILD)/vtswap/inputs.sha: $(ENGINE_BUILD)/repair/inputs.sha $(ENGINE_SESSION) FORCE
-	@$(HASH) $@ $< flow/engine/vtswap.tcl flow/engine/trim_common.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
+$(ENGINE_BUILD)/vtswap/inputs.sha: $(ENGINE_BUILD)/repair/inputs.sha $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) FORCE
+	@$(HASH) $@ $< flow/engine/vtswap.tcl flow/engine/trim_common.tcl $(ENGINE_SESSION) $(ENGINE_SLICE_REPORT) $(ENGINE_TOOL_TEXT)
 
 $(ENGINE_BUILD)/final/inputs.sha: $(ENGINE_BUILD)/vtswap/inputs.sha $(ENGINE_SESSION) FORCE
 	@$(HASH) $@ $< flow/engine/final.tcl $(ENGINE_SESSION) $(ENGINE_TOOL_TEXT)
@@ -228,7 +228,8 @@ $(ENGINE_BUILD)/repair/lrc_engine.odb: $(ENGINE_BUILD)/repair/inputs.sha | $(ENG
 # 3.8 ps over the slew limit, and sign-off failed slack and electrical on them)
 $(ENGINE_BUILD)/vtswap/lrc_engine.odb: $(ENGINE_BUILD)/vtswap/inputs.sha | $(ENGINE_BUILD)/repair/lrc_engine.odb
 	mkdir -p $(@D)
-	openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/vtswap.log flow/engine/vtswap.tcl
+	ENGINE_SLICE_REPORT=$(ENGINE_SLICE_REPORT) \
+	  openroad -exit -no_init -threads $(ENGINE_THREADS) -log $(@D)/vtswap.log flow/engine/vtswap.tcl
 	cat $(@D)/report.txt
 
 $(ENGINE_FINAL): $(ENGINE_BUILD)/final/inputs.sha | $(ENGINE_BUILD)/vtswap/lrc_engine.odb

@@ -6,14 +6,22 @@
 # and extracted, its last paths and pins can land a few ps past their limits (r25: setup
 # -3.3 ps at SS on input-port and egress paths, 7 pins 0.8 to 3.8 ps over the 320 ps slew
 # limit). A swap is kept only if the functional hold at SS and FF stays at or above its
-# start or 2 ps, whichever is lower; the shift mode is read at the end. What the swaps
+# start or 2 ps, whichever is lower, and the input ports' hold as flat timing reads it
+# stays as the ECO's trim keeps it; the shift mode is read at the end. What the swaps
 # leave failing is written as "miss:" and the stage goes on, for sign-off to judge.
+#
+# The frozen top runs it on the repair stage's database; the kit-update ECO on its trim
+# stage's, named by VTSWAP_START and VTSWAP_DIR.
 
 source flow/engine/session.tcl
 source flow/engine/trim_common.tcl
 set build $::env(ENGINE_BUILD)/vtswap
-file mkdir $build
 set start $::env(ENGINE_BUILD)/repair/lrc_engine
+if {[info exists ::env(VTSWAP_START)]} {
+    set start $::env(VTSWAP_START)
+    set build $::env(VTSWAP_DIR)
+}
+file mkdir $build
 open_stage $start.odb
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
@@ -53,6 +61,23 @@ proc func_hold {} {
 }
 set hold_floor [expr {min(2.0, [func_hold])}]
 puts $report [format "hold floor %.1f ps (functional mode, SS and FF)" $hold_floor]
+
+# The input ports' hold as flat timing reads it
+# The port budgets count from the mean clock arrival at the top's port registers in this
+# session and in sign-off, and over the partitions' flops too in the project's flat
+# timing, whose input ports' hold is less by the difference of the two means (e3: 18.8 ps
+# at FF). A setup swap on an input port's path lowers that path's hold, so a swap that
+# takes the input ports' hold below that difference plus 2 ps, or below its start where
+# that is lower, is refused, as in the ECO's trim (trim_common.tcl).
+set port_limit ""
+set input_guard 1
+trace_core_clock $report $::env(ENGINE_SLICE_REPORT)
+set input_start [input_hold]
+set flat_start [flat_offsets]
+foreach corner $corners {
+    puts $report [format "input ports' hold at %s %.1f ps, flat mean %.1f ps earlier" \
+        $corner [dict get $input_start $corner] [dict get $flat_start $corner]]
+}
 
 # Give a cell's next faster Vt, or "" for a clock driver, a register, a cell without a Vt
 # suffix or one already at SLVT
@@ -162,6 +187,13 @@ for {set round 0} {$round < 60} {incr round} {
     }
     lassign $best inst vt to
     swap_vt $inst $to
+    set input_reason [input_hold_refused {}]
+    if {$input_reason ne ""} {
+        swap_vt $inst $vt
+        lappend stuck [get_full_name $pin]
+        puts $report [format "setup: %s %s -> %s for %s refused, %s" [$inst getName] $vt $to [get_full_name $pin] $input_reason]
+        continue
+    }
     lappend swaps [list [$inst getName] $vt $to setup]
     puts $report [format "setup: %s %s -> %s, %s from %.1f to %.1f ps" [$inst getName] $vt $to [get_full_name $pin] $now $best_slack]
 }
@@ -211,14 +243,16 @@ foreach item [slew_violators] {
     set after [sta::max_slew_violation_count]
     set hold [func_hold]
     set setup_after [sta::time_sta_ui [sta::worst_slack_scene SS max]]
-    if {$after < $count && $hold >= $hold_floor && $setup_after >= min($setup, 0.0)} {
+    set input_reason [input_hold_refused {}]
+    if {$after < $count && $hold >= $hold_floor && $setup_after >= min($setup, 0.0) && $input_reason eq ""} {
         lappend swaps [list [$driver getName] $vt $to slew]
         incr slew_swaps
         puts $report [format "slew: %s %s -> %s for %s, pins over the limit %d -> %d" [$driver getName] $vt $to $pin_name $count $after]
     } else {
         swap_vt $driver $vt
-        puts $report [format "slew: %s %s -> %s for %s refused: pins over %d -> %d, hold %.1f ps, setup %.1f ps" \
-            [$driver getName] $vt $to $pin_name $count $after $hold $setup_after]
+        puts $report [format "slew: %s %s -> %s for %s refused: pins over %d -> %d, hold %.1f ps, setup %.1f ps%s" \
+            [$driver getName] $vt $to $pin_name $count $after $hold $setup_after \
+            [expr {$input_reason eq "" ? "" : ", $input_reason"}]]
     }
 }
 puts $report "$slew_swaps drivers changed Vt for slew"
