@@ -409,6 +409,17 @@ Figures that rest on the SRAMs' typical-only views are estimates.
      - 0 (sign-off)
      - 87.5%
      - not kept
+   * - r26
+     - lrc_slice
+     - 451320b, make signoff from an empty build
+     - final, extracted; SIGNOFF PASS, 28 checks, recorded (runs/signoff.csv unchanged)
+     - +80.2
+     - 0
+     - +10.4
+     - 10
+     - 0 (sign-off)
+     - 53.1%
+     - 3,015.4
 
 The top's utilization counts the four partitions as blocks. Of the space
 outside them, cells take 31.9% in r02 and 37.6% in r04.
@@ -417,7 +428,7 @@ Records: r01_slice_place.rst, r02_engine_place.rst,
 r03_r04_scan_place.rst, r05_slice_routed.rst, r06_slice_final.rst,
 r07_slice_final.rst, r08_engine_tree.rst, r09_engine_routed.rst,
 r10_full_pass.rst, r11_full_pass.rst, r12_full_pass.rst (with r12_clock.rst,
-r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst, r17_repair_estimates.rst, r18_mend.rst, r19_rebuild.rst, r20_slice_bench.rst, r21_slice_stage_time.rst, r22_engine_repair_stage.rst, r23_engine_core_trunk.rst, r24_signoff_from_empty.rst, r25_signoff_from_empty.rst, e2_engine_eco.rst, e3_engine_eco_trim.rst and e4_engine_eco.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
+r12_ir_grid.rst and r12_lvs.rst), r13_full_pass.rst, r14_clock_reroot.rst, r15_clock_balance.rst, r16_edit_trim.rst, r17_repair_estimates.rst, r18_mend.rst, r19_rebuild.rst, r20_slice_bench.rst, r21_slice_stage_time.rst, r22_engine_repair_stage.rst, r23_engine_core_trunk.rst, r24_signoff_from_empty.rst, r25_signoff_from_empty.rst, r26_signoff_from_empty.rst, e2_engine_eco.rst, e3_engine_eco_trim.rst and e4_engine_eco.rst in this folder. The partition's ECO, run e1, is recorded in doc/eco.rst. e2's timing is the flat timing of its final files. From r07 on, timing is the flow's extracted figure at its final
 stage, r08's is the top after its clock tree with placement estimates, and
 r09's top row is its global route after repair, with global-route estimates,
 and r10's top row its detailed route, extracted, before the repair on the

@@ -30,7 +30,7 @@ records):
 
 | Database | Run | Built by | `signoff run` | Own checks | Open |
 |---|---|---|---|---|---|
-| lrc_slice, frozen | r24 | the committed flow (`make signoff` from an empty build folder, commit d2d03da; the partition's flow is unchanged since) | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv: setup +80.2 ps, hold +10.4 ps, 149.607 mW | xcheck, metrics, clock report, flat timing pass; 8 ICGx1 withdrawn by the kit update; scan flush not run on r24 (passed on r11) | release: no `--release` run on r24 |
+| lrc_slice, frozen | r26 (r24 and r25 gave the same figures) | the committed flow (`make signoff` from an empty build folder, commit 451320b; the partition's flow is unchanged since d2d03da) | SIGNOFF PASS, 28 checks, recorded in runs/signoff.csv: setup +80.2 ps, hold +10.4 ps, 149.607 mW | xcheck, metrics, clock report, flat timing pass; 8 ICGx1 withdrawn by the kit update; scan flush not run since r11 (passed there) | release: no `--release` run on r24 |
 | lrc_slice, kit-update ECO | e1 (rebuilt from r19 in r19) | the ECO flow of its run's commit (doc/eco.rst) | SIGNOFF PASS, 29 checks | every twin passes (r19) | not rebuilt from r24 by the committed flow |
 | lrc_engine, frozen, committed flow | r25 | the flow of commit d19859b (`make signoff` from an empty build folder) | SIGNOFF FAIL, 27 passed: slack (setup -4.1 ps at SS on `s_axis_tdata[13]` to `u_ingress.u_port.entry_q[1][13]_reg`, 9 endpoints) and electrical (7 pins up to 3.8 ps over the 320 ps slew limit) fail; lvs, drc, equiv, levels and goals pass | not run | the database was lost with its build folder; the Vt swap stage (`make engine-vtswap`, commit 451320b and after) mends its two failures on the routed database and has not run on a top database |
 | lrc_engine, frozen, last signed off | r18 | the post-route stages of commit 2187cd3 (kept in flow/archive/r18) from r16's repair round (flow of commit 7fe613b) | SIGNOFF PASS, 29 checks | flat timing, scan flush, metrics pass; withdrawn none; clock report FAILS: core skew 101.2, 102.6 and 115.2 ps at SS, TT and FF (100) | the committed flow has not built a top database past detailed route |
@@ -303,12 +303,14 @@ passes a sign-off step. At the end the run lists every step, then the
 failed steps and the steps not run because a step they need failed, and
 fails if there are any.
 
-Measured stage times on this machine: the partition's chain 2:28 on 8
-threads (r24); the top's views to its tree stage 0:29, its global route
-about 0:30 and its detailed route 2:35 on 12 threads (r24). The top's
-repair stage, its final stage, the top's ECO and the top's sign-offs have
-not run on the committed flow, so their times below are estimates from
-r18, e4 and the partition's ECO in r19. The schedule adds these times in
+Measured stage times differ between machines of this kind by up to 2.3
+times: the partition's chain took 2:28 on 8 threads in r24, 1:12 in r25
+and 2:48 in r26; the top's views to its tree stage 0:29 (r24) and 0:29
+(r26), its global route about 0:30 (r24) and 0:27 (r26), and its detailed
+route 2:35 on 12 threads in r24 and 1:09 in r25. The table below keeps
+r24's times. The top's repair stage, its final stage, the top's ECO and
+the top's sign-offs have no time on the slower machines, so their times
+below are estimates from r18, e4 and the partition's ECO in r19. The schedule adds these times in
 the lanes' order of flow/common/signoff.mk; no run has measured it as
 one.
 
