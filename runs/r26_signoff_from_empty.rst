@@ -52,8 +52,9 @@ The chain took 2 h 48 min (06:29 to 09:17). The final database's figures
 (``build/lrc_slice/final/report.txt``) equal r24's and r25's: setup WNS
 +80.2 ps at SS, hold WNS +10.4 ps at FF, both modes; 23,389 cells,
 3,015.4 um2, utilization 53.1%; core insertion 197.4 to 257.9 ps at SS
-over 2,527 sinks, skew 60.5 ps. flat-sta-slice passed in the side lane
-(69 s).
+over 2,527 sinks, skew 60.5 ps. Its picture is byte for byte r24's
+(runs/img/r24_lrc_slice_final.png). flat-sta-slice passed in the side
+lane (69 s).
 
 ``signoff run signoff/lrc_slice.toml -j 3 --record`` (2,163 s)::
 
